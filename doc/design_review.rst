@@ -1,0 +1,152 @@
+Tubesnout-CHEST design review
+=============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second time later from the same documents.
+Each finding below is a concrete failing case that was worked through the plan.
+The table gives its severity, the fix (or the reason for none) and the bench
+run, check or flow run that covers it. Bench runs are the ``+test=`` entries of
+the testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The result of the last pass of a symbol was copied out only at the start
+       of the next pass, which never comes, so the covariance stream sent 871 of
+       872 beats and the symbol never finished.
+     - serious
+     - The pass's last product loads each lane's result register with a valid
+       bit. The gather closes a group by its own count of passes.
+     - ``one_group`` (one group, then idle: eight words and TLAST arrive) and
+       ``workload`` (symbol_cycles ends on the last beat)
+   * - With 217 RBs the last group is RB 216 alone (12 residuals), but every
+       pass read 24 words, so 12 stale words of an earlier group entered every
+       sum.
+     - serious
+     - TLAST ends the last group on its twelfth beat. Passes keep 24 cycles and
+       the products of words 12 to 23 are forced to zero. R is not scaled.
+     - ``workload`` at 217 RBs, ``edges`` at 1, 2 and 256 RBs, bit-exact
+   * - A start toggle with separately reset synchronizers produced a start that
+       nobody issued after a core reset, and an APB reset restarted a running
+       pass.
+     - serious
+     - Four-phase level handshake, request reset by ``presetn`` and
+       acknowledge by ``rst_n``. The core reset is also synchronized into the
+       APB domain.
+     - ``resets``: ``rst_n`` alone after an odd number of starts and mid-pass,
+       ``presetn`` alone mid-pass, a start in flight
+   * - STATUS read right after a start returned idle, so a driver polling for
+       idle issued a second start while the first was in flight.
+     - serious
+     - PENDING is set by the start write itself and falls only when the
+       handshake is complete. A start while pending or during a core reset is
+       refused with PSLVERR.
+     - ``apb``: STATUS on the first access after a start, a start while
+       pending
+   * - With purely synchronous resets, TREADY stayed high for up to three
+       cycles after ``rst_n`` fell, and after ``presetn`` rose a zero-wait
+       access could complete while the APB logic was still in reset.
+     - serious
+     - Reset synchronizers assert at once. TREADY, TVALID and PREADY come from
+       registers reset by the synchronized reset, and PREADY is low while the
+       APB logic is in reset.
+     - ``resets``: no transfer while a reset is asserted, an access in the
+       first cycle after each reset
+   * - The south row held three facing pairs, 259.5 um before halos, in a
+       266 um core, with no room left for the lanes and the output stage.
+     - serious
+     - R0 and R1 move to the middle band at the west end, with the covariance
+       lanes south of their channel. The smoother row starts about 55 um in.
+     - Floorplan check in CI (row widths with halos, pin sides, orientation)
+       and the placed layout picture
+   * - The kit's 256x256 model ORs writes into the old word and drives X when
+       ``ce_in`` is low, and the 64x256 has no model. A hold register loaded
+       two cycles after its read would take X.
+     - minor
+     - One project model for both sizes. The anchor read is repeated through
+       a stall until the pair changes.
+     - Every bench run uses the project models. ``stalls`` stalls the matrix
+       stream at a pair change.
+   * - A one-stage 17 x 10 interpolation multiply was estimated at about
+       870 ps at SS, over the period.
+     - minor
+     - Two-stage multiply.
+     - Placed timing at SS (run records)
+   * - Every interpolation weight lies strictly between 0 and 1, and the
+       smoothed value lies between R and S, so neither saturation can act.
+     - minor
+     - Built as required. The branches are excluded from coverage with this
+       reason.
+     - Coverage exclusions, ``k`` with full-scale inputs at k = 0 and 7
+   * - The cell limit of 98,000 lets synthesis reach three times the estimate.
+     - minor
+     - None. 49,000 is an estimate and the limit a ceiling at twice it. The
+       run table tracks the count against 49,000.
+     - Run table and README
+   * - Choosing C for the count nearest 49,000 could add lanes only to reach a
+       size.
+     - minor
+     - None. C is set within 3 to 6 at trial synthesis and every lane
+       shortens the symbol.
+     - First synthesis record in the run records
+   * - SRAM input hold at FF: the early clock tap shrinks to about 29 ps,
+       leaving about 3 ps before clock OCV.
+     - minor
+     - Hold buffers at SRAM inputs are expected and allowed for.
+     - Hold at FF in the routed runs
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - With R as the new covariance and S as the stored one, R + (S - R) 2^-k
+       at k = 0 returns the stored value for ever (a real of 100 then 900
+       gives 100, 100, ...), and k = 7 hardly smooths.
+     - serious
+     - R is the stored estimate and S the new covariance. k = 0 passes S, and
+       the first symbol after a start sends and stores S.
+     - Model self-check (100 then 900 at k = 0 gives 900), ``k`` bit-exact at
+       k = 0 and 7
+   * - After ``rst_n`` alone in mid-slot the core stored the rest of the slot
+       from RB 0, and a mid-symbol reset stored group 60 as group 0, so later
+       slots and symbols stayed misaligned.
+     - serious
+     - TUSER marks the first beat of each slot and symbol. After a reset, a
+       start or a stream error the stream discards beats until that mark.
+     - ``resets`` (reset in mid-slot and mid-symbol, the next whole slot and
+       symbol bit-exact), ``apb`` (stream errors)
+   * - A start during live traffic had no defined point of effect: applied at
+       once it cut a pass short, and waiting for idle could be held off for
+       ever by continuous traffic.
+     - serious
+     - Each path adopts the new configuration at its next slot or symbol
+       boundary, or at once if it holds none, and holds the next slot or
+       symbol until then. PENDING stays set until both paths have switched.
+     - ``apb`` (a start during traffic)
+   * - A core reset in the window between the core taking a start and the
+       acknowledge reaching the APB domain left the request high, so the core
+       started again by itself after the reset.
+     - serious
+     - The core reset, captured asynchronously in the APB domain, clears the
+       request and PENDING and sets START_LOST. After a reset the core must see
+       the request low before it accepts one.
+     - ``resets`` (``rst_n`` in several phases of the handshake)
+   * - The asynchronous assertion of a reset reached TVALID, TREADY and PREADY
+       in mid-cycle, inside the setup window of the neighbour that has no
+       landing register.
+     - serious
+     - Two plain flops follow each reset synchronizer, so assertion reaches the
+       logic and the ports only at a clock edge.
+     - ``resets`` (no transfer from the third edge after ``rst_n`` falls),
+       crossings in sign-off

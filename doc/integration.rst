@@ -1,0 +1,104 @@
+Tubesnout-CHEST integration notes
+=================================
+
+Tubesnout-CHEST is delivered as a hard macro (GDS, LEF, Liberty at SS and FF,
+the netlist and its SDC). The baseband SoC places four instances, one per
+carrier. Each instance sits between the channel estimator on its west side and
+the MIMO detector on its east side, with APB, clocks, resets and scan on its
+north edge.
+
+Clocks
+------
+
+========= =========================== ========================================
+Pin       Frequency                   Notes
+========= =========================== ========================================
+``clk``   1228.8 MHz, 100 MHz in scan Core clock. Drive it from the SoC's
+                                      balanced core clock tree. The block's
+                                      own tree starts at the pin.
+``pclk``  100 MHz                     APB clock, asynchronous to ``clk``.
+========= =========================== ========================================
+
+The two clocks need no phase relation. All crossings are inside the block.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low and may be asserted and released
+asynchronously. Each is synchronized inside the block, and each can be used
+alone:
+
+- ``rst_n`` resets the core. The streams go idle, the stored estimates are
+  dropped and the core needs a new start. The APB registers keep their values.
+- ``presetn`` resets the APB registers. The core keeps running with its
+  configuration.
+
+Hold a reset for at least two cycles of its clock. After ``rst_n`` the
+channel estimator can keep streaming: the core discards beats until the next
+beat with TUSER high. Software should wait until STATUS.CORE_READY is 1 and
+then write CTRL.START.
+
+Port timing
+-----------
+
+The block is timed against these external budgets, counted from the mean clock
+arrival at the block's registers. Drive every input with the strength of a
+BUFx4 cell and load every output with no more than 5 fF.
+
+================================ ========= ============= ==============
+Ports                            Clock     Input delay   Output delay
+================================ ========= ============= ==============
+``s_anchor_*``, ``s_resid_*``    ``clk``   366 ps        366 ps
+``m_matrix_*``, ``m_cov_*``      ``clk``   530 ps        530 ps
+APB (``p*``)                     ``pclk``  4 ns          4 ns
+All ports in scan shift          both      4 ns          4 ns
+================================ ========= ============= ==============
+
+The east outputs leave straight from registers next to the pins, and each
+TREADY input drives only the output stage, because the detector feeds its
+inversion pipeline without a landing register. Keep the wires between the
+block's east pins and the detector short.
+
+Register programming
+--------------------
+
+1. Wait for STATUS.CORE_READY.
+2. Write K and RB_COUNT.
+3. Write 1 to CTRL.START. A PSLVERR means that a start is still pending or the
+   core is in reset.
+4. Poll STATUS until PENDING is 0 and ARMED is 1.
+5. Stream anchors and residuals, each slot and symbol starting with TUSER.
+
+A new start can be written while traffic runs. Each path takes the new values
+at its next slot or symbol boundary, and the stored estimates start again.
+
+Power
+-----
+
+The supply pins are the M9 straps. The static drop limit is 3% per rail at the
+typical corner, for the block alone. When the SoC grid adds its own drop, the
+total budget must be shared between the levels. Power figures come from the
+sustained workload run of the testbench. The SRAM macros have only a typical
+timing view, and their power is taken as 4 mW for each 256x256 and 1.5 mW for
+each 64x256.
+
+Scan
+----
+
+======================= ==========================================================
+Port                    Use
+======================= ==========================================================
+``scan_mode``           1 in every test mode. Bypasses the reset synchronizers, so
+                        the reset pins drive the logic directly.
+``scan_en``             1 while shifting. Also forces every clock gate on.
+``scan_in[15:0]``,      Chains 0 to 15, on ``clk``
+``scan_out[15:0]``
+``scan_in[16]``,        Chain 16, on ``pclk``
+``scan_out[16]``
+======================= ==========================================================
+
+Shift runs at 100 MHz on both clocks. Chains never mix clock domains, so no
+lockup latch is needed. The chain scan flops of ASAP7 have only an inverted
+output, so a chain inverts data at every stage: a pattern comes out inverted
+once for every flop of the chain. In functional mode tie ``scan_en`` and
+``scan_mode`` to 0.

@@ -1,0 +1,248 @@
+Tubesnout-CHEST plan
+====================
+
+Tubesnout-CHEST is the channel interpolation and covariance unit of a 5G NR
+uplink receiver. One instance serves one 80 MHz carrier at 30 kHz spacing
+(217 resource blocks, eight receive ports, four layers), and the baseband SoC
+holds four instances, one per carrier. It is closed as one flat ASAP7 macro
+named ``chest``, at 1228.8 MHz. What is seen at its ports and registers is
+specified in the interface document (Tubesnout-CHEST interface). This document
+gives the units, memories, clocks, floorplan and budgets, and derives the main
+sizes.
+
+Units
+-----
+
+Two independent paths run from the west edge to the east edge. The
+interpolation path fills the north half of the die and the covariance path the
+south half.
+
+================ ===================== ==================================================
+Unit             Module                Work
+================ ===================== ==================================================
+Anchor store     ``anchor_store``      Writes anchor beats into A0 to A3, serves one read
+                                       per SRAM per RB during a pass
+Interpolator     ``interp``,           Lane l computes layer l of port c in beat c of a
+                 4 x ``interp_lane``   subcarrier
+Residual buffer  ``resid_buffer``      Ping-pong R0 and R1, one group each
+Covariance lanes ``cov_engine``,       Each lane accumulates one of the 36 unique entries
+                 C x ``cov_lane``      over a group's residuals
+Smoother         ``smoother``          Gathers the results into 256-bit words and does the
+                                       read-modify-write on S0 to S3
+Stream outputs   ``axis_out`` (x2)     Output register and skid entry at the east edge
+Control          ``core_ctrl``         Start handshake and configuration of each path
+Registers        ``apb_regs``          K, RB_COUNT, CTRL, STATUS in the APB domain
+Wrappers         ``sram_256x256``,     The only modules that name kit cells or macros
+                 ``sram_64x256``,
+                 ``clock_gate``,
+                 ``sync_cell``,
+                 ``reset_sync``
+================ ===================== ==================================================
+
+Interpolation
+~~~~~~~~~~~~~
+
+Anchor beat b of RB r is layer b of the RB, so it is written to SRAM A(b) at
+address r, and lane l only reads SRAM l. Each lane keeps the two anchors that it
+interpolates between (RBs L and R) in a left and a right hold register, 512
+bits a lane. The pair changes once per RB, in the middle of the RB, because
+subcarriers 6 to 11 of RB n and 0 to 5 of RB n + 1 use the same two anchors
+with the twelve weights (2j + 1) / 24. The left word takes the old right word
+and the right word loads straight from the SRAM output. Read data is valid only
+in the cycle after a read, so the next RB is read in the cycle before the
+change, and the read is repeated with the same address for as long as a stall
+delays the change. The hold registers are clock gated and change once every 96
+cycles.
+
+A lane is pipelined as select and subtract (17 bits), a two-stage 17 x 10
+multiply by the weight, and round, add and saturate. It produces I and Q of one
+entry per cycle.
+
+Covariance
+~~~~~~~~~~
+
+A pass reads the group's 24 residual words once, in order, and broadcasts each
+192-bit word to all lanes. Lane i of pass q owns entry u = qC + i. It selects its
+two ports, forms the conjugate product in a two-stage multiplier, and adds it
+into 32-bit I and Q accumulators in a loop of one cycle
+(``acc <= first ? product : acc + product``). Consecutive residuals update the
+same accumulator on back-to-back cycles, so this add and its select can't be
+pipelined. On the pass's last product the sum also loads the lane's result
+register with a valid bit, so the result of a pass is delivered even when no
+pass follows it. For the 12-residual last group of an odd RB count the pass
+still reads 24 words, and the products of words 12 to 23 are forced to zero.
+
+The smoother keeps word w of group g in SRAM S(w mod 4) at address
+2g + (w div 4). It handles one word at a time: it reads the stored estimate,
+computes the new one and writes it back, so a cycle never carries a read and a
+write to the same SRAM. A pass starts only when the gather and the output stage
+have room for its results, so back-pressure on the covariance stream stalls the
+lanes between passes and never inside the accumulate loop.
+
+Lane count
+~~~~~~~~~~
+
+The lane count C is the sizing parameter. A group takes 24 ceil(36 / C)
+cycles, and a symbol of 109 groups must finish in the 35.7 us of a DMRS
+symbol (43,868 cycles):
+
+=== ================ ============ ==========
+C   Cycles per group Symbol       Time
+=== ================ ============ ==========
+3   288              31,392       25.5 us
+4   216              23,544       19.2 us
+5   192              20,928       17.0 us
+6   144              15,696       12.8 us
+=== ================ ============ ==========
+
+Every value fits, and C is set to the one whose synthesized cell count is
+nearest the planned 49,000 cells. The choice and its figures are recorded in
+the run records.
+
+Throughput of the interpolation path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot of N RBs is stored in 4N cycles and sent in 96N cycles. At N = 217 this
+is 21,700 cycles, 17.7 us, against the 25 us budget (30,720 cycles). Anchors
+of the next slot wait while a pass runs.
+
+Memories
+--------
+
+========= ================ ============== ================================ ==========
+Instance  Macro            Size (um)      Use                              Address
+========= ================ ============== ================================ ==========
+A0 to A3  fakeram7_256x256 33.25 x 84.0   Anchors of layer s               RB
+R0, R1    fakeram7_64x256  33.25 x 46.8   Residuals of one group each      0 to 23
+S0 to S3  fakeram7_256x256 33.25 x 84.0   Stored estimates, 8 reals a word 2g + w div 4
+========= ================ ============== ================================ ==========
+
+The ten macros cover 8 x 2,793.0 + 2 x 1,556.1 = 25,456 um2. The kit ships no
+model for fakeram7_64x256, and its 256x256 model ORs each write into the old
+word. The project therefore has its own model of both sizes (``sim/``), in
+which a write replaces the word, read data is registered and valid only in the
+cycle after a read, and the output is unknown after a cycle with ``ce_in``
+low. The macros have only a typical timing view, so timing derates them by
+10%: the read clock-to-output of 218 ps becomes 240 ps. Timing figures that
+rest on this view are estimates.
+
+Clocks, resets and modes
+------------------------
+
+======== ======== ============================================ ===============================
+Clock    Port     Frequency                                    Use
+======== ======== ============================================ ===============================
+``clk``  clk      1228.8 MHz (813.8 ps) in func, 100 MHz in    Core and all macros
+                  shift
+``pclk`` pclk     100 MHz in both modes                        APB registers
+======== ======== ============================================ ===============================
+
+The clocks are asynchronous. Every signal between them crosses through a
+two-flop synchronizer (``sync_cell``), except the configuration, which is held
+stable while the start request is up and is sampled by the core only after
+the synchronized request. Each crossing is bounded in the constraints by a
+maximum delay of one period of the faster clock, with the hold check removed.
+
+Each reset pin feeds a synchronizer (``reset_sync``) in its own domain: two
+DFFASRHQNx1 stages that assert at once and release after two edges, then two
+plain flops, so that the reset reaches the logic and the handshake outputs only
+at a clock edge. The rest of the logic is reset synchronously, so every other
+flop can be a scan flop (no ASAP7 scan flop has an asynchronous reset). A third
+synchronizer brings ``rst_n`` into the ``pclk`` domain, where it clears a
+pending start. In scan mode the pins drive the resets directly, and the
+DFFASRHQNx1 stages stay off the scan chains.
+
+There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are held at 0.
+In ``shift`` they are 1, and both clocks run at 100 MHz. The chains never mix
+clock domains (16 chains on ``clk`` and one on ``pclk``), so no lockup latch is
+needed. Clock gates are ASAP7 ICG cells behind ``clock_gate``, with their test
+enable driven by ``scan_en``.
+
+Timing budgets
+--------------
+
+Setup is checked at SS (0.63 V, 100 C) with 5% OCV, 25 ps setup uncertainty on
+``clk`` and 300 ps on ``pclk``. Hold is checked at SS and FF with 10 ps.
+
+=================== ========================================== =============================================
+Path                Budget                                     Plan
+=================== ========================================== =============================================
+East output         813.8 - 530 - 25 = 258.8 ps                Output flops at the east pins, clock-to-output
+                                                               and wire only
+East TREADY in      258.8 ps                                   TREADY drives only the output stage's hold
+                                                               enable and skid load
+West input          813.8 - 366 - 25 = 422.8 ps                First flops at the west pins
+West TREADY out     422.8 ps                                   From a flop
+SRAM read           813.8 - 25 - 240 = 548.8 ps                rd_out straight into a flop in the channel
+Accumulate loop     813.8 - 25 = 788.8 ps, less flop overhead  32-bit add and select, lane kept compact
+APB input to output 10,000 - 4,000 - 4,000 - 300 = 1,700 ps    Register decode
+=================== ========================================== =============================================
+
+Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must
+be within 5% of the period (40 ps) before routing starts. Long paths are cut in
+the RTL.
+
+Floorplan
+---------
+
+The core holds the standard cells and the ten macros at a starting utilization
+of 54%, in a rectangle 1.2 times as wide as tall. With the planned 49,000 cells
+at 0.13 um2 each (6,370 um2) and 25,456 um2 of macros, the core is
+(6,370 + 25,456) / 0.54 = 58,940 um2, about 266 x 222 um. The layout script
+computes it again from the synthesized cell area.
+
+.. code-block:: text
+
+        north: APB, clk, pclk, resets, scan (east part of the edge)
+   +------------------------------------------------------------+
+   | [A0>|<A1][A2>|<A3]                  APB regs, control      |
+   |  anchor row, hold registers in the channels                |
+ W | [R0>|<R1]  interp lanes  ->  matrix output stage ->         | E
+   | cov lanes  [S0>|<S1][S2>|<S3]  smoother logic above  cov out|
+   +------------------------------------------------------------+
+
+The 84 um macros sit in two rows against the north and south edges, in facing
+pairs. The left macro of a pair is mirrored and the right one is not, so both
+pin edges face one channel of about 20 um, which holds the pins' first flops.
+A pair is 2 x 33.25 + 20 = 86.5 um wide, so a row holds two pairs, about
+183 um with the gap between them. Three pairs and their halos would not fit in
+the 266 um core. The two rows leave a middle band of 222 - 2 x 84 = 54 um.
+
+- The anchor row starts at the west end.
+- R0 and R1 are 46.8 um tall and sit in the middle band at the west end as a
+  facing pair. The covariance lanes sit directly south of their channel in the
+  south-west corner, so the residual broadcast travels about 30 um and never
+  goes round an 84 um macro.
+- The smoother row starts about 55 um from the west end and leaves an east
+  strip of about 30 um, below the matrix pins, for the covariance output stage.
+- The east edge is free of macros along its whole length.
+
+All fakeram pins are on the left edge on M4, so no macro is turned by 90
+degrees. West and east pins are on M4 and M6, north pins on M5 and M7. Macros
+get a halo, and the channel mouths get soft blockages. The floorplan script
+checks every row's width, halos included, against the core.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M8 (horizontal) and M9 (vertical) carry the straps,
+with via stacks down to the rails and to the macros' M4 supply pins. M1 to M7
+are signal layers. The M9 straps are the block's supply pins. The limit is 3%
+static drop per rail at the typical corner (21 mV of 0.7 V), with 4 mW added
+for each 256x256 macro and 1.5 mW for each 64x256, 35 mW in all.
+
+Clock tree
+----------
+
+One tree is built from the ``clk`` pin with BUFx12-class buffers and trunks on
+M5 to M7 under a double-width rule. The registers at the ports must lie within
+30 ps of the mean arrival. The SRAM clock pins are connected after the
+register tree is built, to an earlier tap, which gives the SRAM inputs hold
+margin and the read path the same time. A small separate tree serves ``pclk``
+near the APB registers.
+
+Frozen outline
+--------------
+
+The outline is frozen at RTL freeze and stated here then. It is not frozen
+yet.
