@@ -33,7 +33,9 @@ alone:
 - ``presetn`` resets the APB registers. The core keeps running with its
   configuration.
 
-Hold a reset for at least two cycles of its clock. After ``rst_n`` the
+Hold ``rst_n`` low for at least 40 ns and ``presetn`` for at least two
+``pclk`` cycles. A shorter ``rst_n`` pulse can end before the APB side sees it,
+and a start written in that window is then both taken and reported lost. After ``rst_n`` the
 channel estimator can keep streaming: the core discards beats until the next
 beat with TUSER high. Software should wait until STATUS.CORE_READY is 1 and
 then write CTRL.START.

@@ -350,17 +350,20 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous active-low inputs. Each domain's
 logic enters reset on the second rising edge of its clock after the pin falls,
-and leaves it on the fourth or fifth rising edge after the pin rises. Transfers that
-complete before the domain enters reset are lost with the reset. No port
-accepts or offers a transfer while the logic behind it is in reset. In scan
-mode (``scan_mode`` = 1) the pins reset the logic directly.
+and leaves it on the fourth or fifth rising edge after the pin rises. From the
+second edge on, the domain's handshake outputs (stream TVALID and TREADY,
+PREADY) are low, so no transfer completes on the third edge or later. Transfers
+that complete on the first two edges are lost with the reset. No port accepts
+or offers a transfer while the logic behind it is in reset. In scan mode
+(``scan_mode`` = 1) the pins reset the logic directly.
+
+``rst_n`` must stay low for at least 40 ns (four ``pclk`` periods), so that the
+APB side sees every core reset before the core leaves it.
 
 Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core drops every slot, group, pass and stored estimate, and all four stream
-TVALID and TREADY outputs are low from the third rising ``clk`` edge after
-``rst_n`` falls. After the reset the core is not armed and needs a start. The
+The core drops every slot, group, pass and stored estimate. After the reset the core is not armed and needs a start. The
 APB registers keep their contents, CORE_READY reads 0 while the core is in
 reset, and a start is refused meanwhile. A core reset that meets a pending
 start clears PENDING and sets START_LOST, and that start never takes effect.

@@ -1,0 +1,25 @@
+// Level synchronizer
+module sync_cell (
+    input clk,
+    input reset_n,
+    input d,
+    output q
+);
+
+    reg stage1;
+    reg stage2;
+
+    // Capture the asynchronous level in two flops
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+        end else begin
+            stage1 <= d;
+            stage2 <= stage1;
+        end
+    end
+
+    assign q = stage2;
+
+endmodule
