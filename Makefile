@@ -1,0 +1,53 @@
+# Tubesnout-CHEST build
+
+TOP = chest
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/kit.mk
+include flow/flow.mk
+
+# RTL in the order of design.json
+RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
+
+# Synthesis
+SYNTH_DIR ?= build/synth
+SDC_FILE = constraints/chest_func.sdc
+LANES ?=
+UNITS = u_anchor u_interp u_matrix_out u_cov.u_resid u_cov.u_engine u_cov.u_engine.g_lane* \
+        u_cov.u_smoother u_cov.u_cov_out u_apb u_ctrl u_reset_core u_reset_apb u_reset_core_p
+
+# Equivalence
+CLOCKS = clk pclk
+SCAN_ENABLE = scan_en
+SCAN_OUTPUTS = scan_out
+NETLIST ?= $(SYNTH_DIR)/$(TOP).v
+PLACED_NETLIST ?= build/place/$(TOP).v
+
+help:
+	@echo "make synth          synthesize $(TOP) into $(SYNTH_DIR) (LANES=n overrides the RTL)"
+	@echo "make equiv          prove NETLIST (default $(SYNTH_DIR)/$(TOP).v) equal to the RTL"
+	@echo "make equiv-placed   prove the placed netlist $(PLACED_NETLIST) equal to the RTL"
+	@echo "make kit-check      check that the ASAP7 platform files are present"
+	@echo "make ci             run the checks of every landing"
+	@echo "Layout stages come from flow/flow.mk."
+
+synth: kit-check
+	@echo "synth: $(TOP) from $(words $(RTL_FILES)) RTL files into $(SYNTH_DIR)"
+	$(synth_recipe)
+
+equiv: EQ_NETLIST = $(NETLIST)
+equiv: EQ_DIR = build/equiv/$(notdir $(patsubst %/,%,$(dir $(NETLIST))))_$(basename $(notdir $(NETLIST)))
+equiv: kit-check
+	$(equivalence_recipe)
+
+equiv-placed: EQ_NETLIST = $(PLACED_NETLIST)
+equiv-placed: EQ_DIR = build/equiv/placed
+equiv-placed: kit-check
+	$(equivalence_recipe)
+
+ci:
+	@echo "ci: running scripts/ci.sh"
+	scripts/ci.sh
+
+.PHONY: help synth equiv equiv-placed ci

@@ -1,0 +1,88 @@
+# Tubesnout-CHEST layout settings
+
+set design chest
+set thread_count 6
+
+# Floorplan
+set floorplan_utilization 0.54
+set floorplan_aspect 1.2
+# Leave room in the margin for the supply ring outside the rows
+set floorplan_margin 4.32
+set floorplan_site asap7sc7p5t
+
+# Macros
+set macro_halo 2.16
+set macro_channel 20.0
+set macro_pair_gap 4.32
+set macro_south_offset 55.0
+# Step macros by 8 rows, which keeps their pins on the M4 tracks too
+set macro_step_y 2.16
+set macro_east_strip 25.0
+set macro_mouth_depth 4.32
+set macro_north {u_anchor.u_a0.u_macro u_anchor.u_a1.u_macro u_anchor.u_a2.u_macro u_anchor.u_a3.u_macro}
+set macro_south {u_cov.u_smoother.u_s0.u_macro u_cov.u_smoother.u_s1.u_macro u_cov.u_smoother.u_s2.u_macro u_cov.u_smoother.u_s3.u_macro}
+set macro_middle {u_cov.u_resid.u_r0.u_macro u_cov.u_resid.u_r1.u_macro}
+set macro_masters {fakeram7_256x256 fakeram7_64x256}
+
+# Pins
+# Each group is an edge, a span along it as fractions of the edge, and port
+# patterns. A port goes to the first group that matches it.
+set pin_groups {
+    {left 0.5 1.0 {s_anchor_*}}
+    {left 0.0 0.5 {s_resid_*}}
+    {right 0.5 1.0 {m_matrix_*}}
+    {right 0.0 0.5 {m_cov_*}}
+    {top 0.70 0.97 {clk pclk rst_n presetn scan_*}}
+    {top 0.30 0.68 {p*}}
+}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Power grid
+set pdn_power_net VDD
+set pdn_ground_net VSS
+set pdn_rail_layers {M1 M2}
+set pdn_rail_width 0.018
+set pdn_ring {width 1.0 spacing 0.5 offset 1.0}
+set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
+set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
+set pdn_stack_columns 2
+set pdn_macro_halo 1.08
+set pdn_pin_layer M9
+set pdn_cut_pitch 0.114
+
+# Taps
+# Space the taps 25 um apart in each row, inside the 30 um rule of the kit
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Routing
+set routing_layers_signal {M2 M7}
+set routing_layers_clock {M4 M7}
+
+# Scan
+set scan_flop_pattern DFFHQN*
+set scan_flop_twin {DFFHQN SDFH}
+set scan_cells SDFH*
+set scan_plain_flops {DFFASRHQNx1_*}
+set scan_chains {clk 16 pclk 1}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_sync_first_stage {*.stage1*}
+set scan_band_height 10.8
+set scan_buffer BUFx4_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+
+# Placement
+set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
+set place_netlist_skip {TAPCELL*}
+set timing_report_paths 5
+
+# Layout picture
+set image_width 900
+
+# Floorplan check
+# Scan flops and repair buffers add to the cells, so the band reaches above the start.
+set check_utilization_band {-0.02 0.08}

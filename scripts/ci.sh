@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== ${name}: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== ${name}: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("${name}")
+        echo "=== ${name}: FAILED after $((SECONDS - start)) s"
+    fi
+}
+
+# Check the model and that the committed cases are its output
+step model python3 model/test_model.py
+step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst build/ci/cases tests/cases"
+
+# Run the bench and the mutants under sign-off
+step function signoff run signoff/chest.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+
+# Run the flow through placement
+step synthesis make synth
+step placement make place
+
+# Prove the placed netlist equal to the RTL
+step equivalence make equiv-placed
+
+# Hold the placed design to the constraints and taps
+step early signoff run signoff/chest.toml --early build/place/chest.def --out build/signoff/ci_early
+
+# Hold the placed design to the floorplan and scan targets
+step floorplan make check-floorplan
+
+echo
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "${passed} passed, ${failed} failed"
+[ "${failed}" -eq 0 ]
