@@ -27,6 +27,10 @@ module interp (
     // changes where phase wraps to 0.
     reg position_valid;
     reg [2:0] port;
+    reg [2:0] lane_port0;
+    reg [2:0] lane_port1;
+    reg [2:0] lane_port2;
+    reg [2:0] lane_port3;
     reg [3:0] phase;
     reg [8:0] rb;
     reg final_rb;
@@ -106,6 +110,26 @@ module interp (
                 fetch_rb <= fetch_rb + 8'd1;
         end
 
+    // Copy the port count for each lane
+    // One register driving the word selects of all four lanes misses the clock.
+    always @(posedge clk)
+        if (!reset_n) begin
+            lane_port0 <= 3'd0;
+            lane_port1 <= 3'd0;
+            lane_port2 <= 3'd0;
+            lane_port3 <= 3'd0;
+        end else if (start_load) begin
+            lane_port0 <= 3'd0;
+            lane_port1 <= 3'd0;
+            lane_port2 <= 3'd0;
+            lane_port3 <= 3'd0;
+        end else if (step) begin
+            lane_port0 <= lane_port0 + 3'd1;
+            lane_port1 <= lane_port1 + 3'd1;
+            lane_port2 <= lane_port2 + 3'd1;
+            lane_port3 <= lane_port3 + 3'd1;
+        end
+
     // Walk ports, then subcarriers
     always @(posedge clk)
         if (!reset_n) begin
@@ -165,7 +189,7 @@ module interp (
         .pair_load(pair_load),
         .pair_first(start_load),
         .rd_data(rd_data[255:0]),
-        .port(port),
+        .port(lane_port0),
         .weight(weight),
         .result(out_data[31:0])
     );
@@ -177,7 +201,7 @@ module interp (
         .pair_load(pair_load),
         .pair_first(start_load),
         .rd_data(rd_data[511:256]),
-        .port(port),
+        .port(lane_port1),
         .weight(weight),
         .result(out_data[63:32])
     );
@@ -189,7 +213,7 @@ module interp (
         .pair_load(pair_load),
         .pair_first(start_load),
         .rd_data(rd_data[767:512]),
-        .port(port),
+        .port(lane_port2),
         .weight(weight),
         .result(out_data[95:64])
     );
@@ -201,7 +225,7 @@ module interp (
         .pair_load(pair_load),
         .pair_first(start_load),
         .rd_data(rd_data[1023:768]),
-        .port(port),
+        .port(lane_port3),
         .weight(weight),
         .result(out_data[127:96])
     );

@@ -191,6 +191,7 @@ module smoother #(
     reg write_pending;
     reg [127:0] estimate_valid;
     reg [255:0] stored;
+    reg [255:0] latest;
     reg [255:0] smoothed;
 
     // Select the head entry
@@ -266,9 +267,18 @@ module smoother #(
     always @(posedge clk) begin
         if ((state == IDLE) & head_closed) begin
             group <= head_group;
+            have_estimate <= estimate_valid[head_group];
+        end
+    end
+
+    // Reset the word flags, which reach TLAST and TUSER of the output
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            word <= 3'd0;
+            user <= 1'b0;
+        end else if ((state == IDLE) & head_closed) begin
             word <= head_word;
             user <= head_first & (head_word == 3'd0);
-            have_estimate <= estimate_valid[head_group];
         end
     end
 
@@ -340,8 +350,11 @@ module smoother #(
         .gclk(smoothed_clock)
     );
 
+    // Register the new word beside the stored one
+    // The ring select and the 34-bit subtract together miss the clock.
     always @(posedge stored_clock) begin
         stored <= read_word[word[1:0]];
+        latest <= fresh;
     end
 
     // Copy k next to the arithmetic
@@ -362,7 +375,7 @@ module smoother #(
     genvar j;
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_smooth
-            wire signed [33:0] new_value = {{2{fresh[32*j+31]}}, fresh[32*j +: 32]};
+            wire signed [33:0] new_value = {{2{latest[32*j+31]}}, latest[32*j +: 32]};
             wire signed [33:0] old_value = {{2{stored[32*j+31]}}, stored[32*j +: 32]};
             reg signed [33:0] difference;
             wire signed [33:0] step = difference >>> shift;
@@ -379,7 +392,7 @@ module smoother #(
     endgenerate
 
     always @(posedge smoothed_clock) begin
-        smoothed <= have_estimate ? smoothed_next : fresh;
+        smoothed <= have_estimate ? smoothed_next : latest;
     end
 
     assign entry_free = free;

@@ -1,0 +1,108 @@
+# Slack by path group
+
+source [file join [file dirname [file normalize [info script]]] .. flow open.tcl]
+set_thread_count $::env(CHECK_THREADS)
+
+# Read the layout
+set database $::env(SLACK_DB)
+if {![file isfile $database]} {
+    error "slack_report: FAIL, no database $database"
+}
+puts "slack_report: reading $database"
+if {[file extension $database] eq ".def"} {
+    read_def $database
+} else {
+    read_db $database
+}
+set block [ord::get_db_block]
+
+# Find whether the clock ports still drive registers directly
+set direct_sinks 0
+foreach port {clk pclk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            incr direct_sinks
+        }
+    }
+}
+set ::clock_tree_built [expr {$direct_sinks == 0}]
+if {$::clock_tree_built} {
+    set clock_note "propagated clocks"
+} else {
+    set clock_note "ideal clocks, no clock tree ($direct_sinks registers on the clock ports)"
+}
+puts "slack_report: $clock_note"
+
+# Read the functional constraints
+set mode func
+set constraints_file $::env(LAYOUT_SDC)
+source [file join $flow_dir constraints.tcl]
+
+# Annotate parasitics
+set spef [expr {[info exists ::env(SLACK_SPEF)] ? $::env(SLACK_SPEF) : ""}]
+if {$spef ne ""} {
+    if {![file isfile $spef]} {
+        error "slack_report: FAIL, no parasitics file $spef"
+    }
+    read_spef $spef
+    set parasitics_note "parasitics from $spef"
+} else {
+    estimate_parasitics -placement
+    set parasitics_note "parasitics estimated from the placement"
+}
+puts "slack_report: $parasitics_note"
+
+# Collect the groups
+set accumulators [get_cells -quiet {u_cov.u_engine.g_lane*.u_lane.acc_re* u_cov.u_engine.g_lane*.u_lane.acc_im*}]
+set detector_inputs [get_ports -quiet -filter "direction == input" {m_matrix_* m_cov_*}]
+set detector_outputs [get_ports -quiet -filter "direction == output" {m_matrix_* m_cov_*}]
+puts "slack_report: [llength $accumulators] accumulator registers, [llength $detector_inputs] detector inputs, [llength $detector_outputs] detector outputs"
+set groups [list \
+    "accumulator loops" [list -from $accumulators -to $accumulators] \
+    "detector inputs" [list -from $detector_inputs] \
+    "detector outputs" [list -to $detector_outputs]]
+set checks {setup ss max hold ss min hold ff min}
+
+# Find the worst slack of each group at each corner
+set failures {}
+set negatives {}
+set rows {}
+foreach {group selection} $groups {
+    if {[lsearch -exact $selection {}] >= 0} {
+        lappend failures "$group matches no register or port"
+        continue
+    }
+    set row [list $group]
+    foreach {check corner delay} $checks {
+        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack {*}$selection]
+        if {[llength $paths] == 0} {
+            lappend failures "$group has no timed $check path at $corner"
+            lappend row "-"
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        lappend row [format "%.1f" $slack]
+        if {$slack < 0} {
+            lappend negatives "$group $check $corner"
+        }
+    }
+    lappend rows $row
+}
+
+# Print the table
+puts [format "slack_report: %-18s %9s %9s %9s" group "setup ss" "hold ss" "hold ff"]
+foreach row $rows {
+    puts [format "slack_report: %-18s %9s %9s %9s" {*}$row]
+}
+puts "slack_report: slack in ps, mode func, $clock_note, $parasitics_note"
+if {[llength $negatives]} {
+    puts "slack_report: negative slack in [join $negatives {, }]"
+}
+
+foreach failure $failures {
+    puts "slack_report: $failure"
+}
+if {[llength $failures]} {
+    error "slack_report: FAIL, a group has no timed path"
+}
+puts "slack_report: done"
