@@ -40,9 +40,9 @@ module interp (
     reg [9:0] weight;
 
     // Beat flags along the lanes
-    reg [3:0] stage_valid;
-    reg [3:0] stage_last;
-    reg [3:0] stage_user;
+    reg [4:0] stage_valid;
+    reg [4:0] stage_last;
+    reg [4:0] stage_user;
     reg done_pulse;
 
     wire advance;
@@ -165,13 +165,13 @@ module interp (
     // Carry beat flags down the pipeline
     always @(posedge clk)
         if (!reset_n) begin
-            stage_valid <= 4'd0;
-            stage_last <= 4'd0;
-            stage_user <= 4'd0;
+            stage_valid <= 5'd0;
+            stage_last <= 5'd0;
+            stage_user <= 5'd0;
         end else if (advance) begin
-            stage_valid <= {stage_valid[2:0], position_valid};
-            stage_last <= {stage_last[2:0], position_valid & last_beat};
-            stage_user <= {stage_user[2:0], position_valid & first_beat};
+            stage_valid <= {stage_valid[3:0], position_valid};
+            stage_last <= {stage_last[3:0], position_valid & last_beat};
+            stage_user <= {stage_user[3:0], position_valid & first_beat};
         end
 
     // Flag the hand-over of the last beat
@@ -179,7 +179,7 @@ module interp (
         if (!reset_n)
             done_pulse <= 1'b0;
         else
-            done_pulse <= stage_valid[3] & stage_last[3] & in_ready;
+            done_pulse <= stage_valid[4] & stage_last[4] & in_ready;
 
     // Lanes, one per layer and SRAM
     interp_lane u_lane0 (
@@ -232,9 +232,9 @@ module interp (
 
     assign rd_ce = {4{fetch}};
     assign rd_addr = {4{fetch_rb}};
-    assign out_valid = stage_valid[3];
-    assign out_last = stage_last[3];
-    assign out_user = stage_user[3];
+    assign out_valid = stage_valid[4];
+    assign out_last = stage_last[4];
+    assign out_user = stage_user[4];
     assign pass_done = done_pulse;
 
 endmodule

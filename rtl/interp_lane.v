@@ -16,6 +16,12 @@ module interp_lane (
     reg [255:0] left_word;
     reg [255:0] right_word;
 
+    reg signed [15:0] select_left_i;
+    reg signed [15:0] select_left_q;
+    reg signed [15:0] select_right_i;
+    reg signed [15:0] select_right_q;
+    reg [9:0] select_weight;
+
     reg signed [15:0] base_i;
     reg signed [15:0] base_q;
     reg signed [16:0] diff_i;
@@ -50,7 +56,7 @@ module interp_lane (
         right_word <= rd_data;
     end
 
-    // Select port and subtract
+    // Select the port
     wire signed [15:0] left_i;
     wire signed [15:0] left_q;
     wire signed [15:0] right_i;
@@ -61,13 +67,24 @@ module interp_lane (
     assign right_i = right_word[32 * port +: 16];
     assign right_q = right_word[32 * port + 16 +: 16];
 
+    // The port select has a stage of its own, because a port count driving
+    // the word selects and the subtract in one cycle misses the clock.
     always @(posedge clk)
         if (advance) begin
-            base_i <= left_i;
-            base_q <= left_q;
-            diff_i <= {right_i[15], right_i} - {left_i[15], left_i};
-            diff_q <= {right_q[15], right_q} - {left_q[15], left_q};
-            stage1_weight <= weight;
+            select_left_i <= left_i;
+            select_left_q <= left_q;
+            select_right_i <= right_i;
+            select_right_q <= right_q;
+            select_weight <= weight;
+        end
+
+    always @(posedge clk)
+        if (advance) begin
+            base_i <= select_left_i;
+            base_q <= select_left_q;
+            diff_i <= {select_right_i[15], select_right_i} - {select_left_i[15], select_left_i};
+            diff_q <= {select_right_q[15], select_right_q} - {select_left_q[15], select_left_q};
+            stage1_weight <= select_weight;
         end
 
     // Multiply by the weight halves

@@ -182,6 +182,7 @@ module smoother #(
     localparam DIFF = 3'd3;
     localparam SUM = 3'd4;
     localparam SEND = 3'd5;
+    localparam SCALE = 3'd6;
 
     reg [2:0] state;
     reg [6:0] group;
@@ -234,7 +235,8 @@ module smoother #(
                 IDLE: if (head_closed) state <= READ;
                 READ: state <= LOAD;
                 LOAD: state <= DIFF;
-                DIFF: state <= SUM;
+                DIFF: state <= SCALE;
+                SCALE: state <= SUM;
                 SUM: state <= SEND;
                 SEND: if (cov_ready) state <= IDLE;
                 default: state <= IDLE;
@@ -327,6 +329,7 @@ module smoother #(
     // Gate the wide per-word registers to their one load each
     wire stored_clock;
     wire difference_clock;
+    wire scaled_clock;
     wire smoothed_clock;
 
     clock_gate u_stored_gate (
@@ -341,6 +344,13 @@ module smoother #(
         .enable(state == DIFF),
         .scan_en(scan_en),
         .gclk(difference_clock)
+    );
+
+    clock_gate u_scaled_gate (
+        .clk(clk),
+        .enable(state == SCALE),
+        .scan_en(scan_en),
+        .gclk(scaled_clock)
     );
 
     clock_gate u_smoothed_gate (
@@ -378,13 +388,18 @@ module smoother #(
             wire signed [33:0] new_value = {{2{latest[32*j+31]}}, latest[32*j +: 32]};
             wire signed [33:0] old_value = {{2{stored[32*j+31]}}, stored[32*j +: 32]};
             reg signed [33:0] difference;
-            wire signed [33:0] step = difference >>> shift;
-            wire signed [33:0] total = old_value + step;
+            reg signed [33:0] scaled;
+            wire signed [33:0] total = old_value + scaled;
             wire above = ~total[33] & (total[32:31] != 2'b00);
             wire below = total[33] & (total[32:31] != 2'b11);
 
             always @(posedge difference_clock) begin
                 difference <= new_value - old_value + round;
+            end
+
+            // Shift in a cycle of its own, because k reaches every bit of the shifter
+            always @(posedge scaled_clock) begin
+                scaled <= difference >>> shift;
             end
 
             assign smoothed_next[32*j +: 32] = above ? 32'h7FFF_FFFF : (below ? 32'h8000_0000 : total[31:0]);
