@@ -1,0 +1,25 @@
+Runs
+====
+
+Each row is one run of the flow from a clean synthesis, in order. Timing is at
+SS for setup and FF for hold, with 5% OCV and the specification's
+uncertainty. Overflow is of the trial or real global route, in gcell edges.
+Area is the standard-cell area of the synthesized netlist. The records beside
+this file explain the runs that decided something.
+
+=== ========================================= ========= ========== ========== ========== ======== ===== ==========
+Run What changed                              Stage     Setup WNS  Setup TNS  Hold WNS   Overflow DRC   Area (um2)
+=== ========================================= ========= ========== ========== ========== ======== ===== ==========
+1   First synthesis, C = 4 (3 to 6 swept)     synthesis n/a        n/a        n/a        n/a      n/a   5,147
+2   C = 6, as first written                   placement -24.5 ps   -138.9 ps  -10.8 ps   1        n/a
+3   New word registered in the smoother       placement -23.9 ps   -65.3 ps   -10.9 ps
+4   Port count copied for each lane           placement +28.1 ps   0          -10.4 ps
+5   Smoother word flags reset                 placement -40.4 ps   -95.9 ps   -11.5 ps
+6   Port select in a stage of its own         placement -16.8 ps   -31.0 ps   -9.8 ps
+7   Smoother shift in a state of its own      placement +16.1 ps   0          -10.5 ps   1        n/a   6,254
+=== ========================================= ========= ========== ========== ========== ======== ===== ==========
+
+Records:
+
+- ``01_first_synthesis.rst``: cell counts for C = 3 to 6 and the choice of C
+- ``02_placement_timing.rst``: placement timing and the four RTL cuts
