@@ -41,7 +41,8 @@
       "+test=k",
       "+test=resets",
       "+test=apb",
-      "+test=one_group"
+      "+test=one_group",
+      "+test=restart"
     ]
   },
   "spec": "doc/interface.rst",

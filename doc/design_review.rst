@@ -133,7 +133,8 @@ Second review
      - Each path adopts the new configuration at its next slot or symbol
        boundary, or at once if it holds none, and holds the next slot or
        symbol until then. PENDING stays set until both paths have switched.
-     - ``apb`` (a start during traffic)
+     - ``restart`` (a start with a pass running and a symbol in progress,
+       bit-exact before and after)
    * - A core reset in the window between the core taking a start and the
        acknowledge reaching the APB domain left the request high, so the core
        started again by itself after the reset.

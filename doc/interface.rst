@@ -276,9 +276,8 @@ PSLVERR, and has no effect, while PENDING is 1 or CORE_READY is 0. An accepted
 start copies K and RB_COUNT, sets PENDING at once and clears START_LOST. A
 STATUS read in the access right after it reads PENDING as 1.
 
-The core takes the start a few ``clk`` cycles later. It clears ANCHOR_ERR and
-RESID_ERR and drops every stored estimate. Each path then adopts the new N and
-k on its own:
+The core takes the start a few ``clk`` cycles later and clears ANCHOR_ERR and
+RESID_ERR. Each path then adopts the new N and k on its own:
 
 - The anchor path adopts it at once if it holds no slot, and otherwise once the
   pass of the slot that it holds has sent its last beat. Anchor beats are not
@@ -286,7 +285,9 @@ k on its own:
 - The covariance path adopts it at once if it holds no symbol, and otherwise
   once every group of the symbol that it holds has been processed and handed
   to the covariance output. Residual beats of a new symbol are not accepted
-  meanwhile.
+  meanwhile. When it adopts the configuration it drops every stored
+  estimate, so the symbol in progress is still smoothed against its own
+  history and the first new symbol sends S.
 
 The core is ARMED once both paths have adopted the configuration. PENDING then
 falls within a few ``pclk`` cycles. If a stream stops inside a slot or symbol,

@@ -36,3 +36,19 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 
 [power]
 workload = "test=workload"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "interp_lane"
+text = ["value > 19'sd32767", "value < -19'sd32768"]
+reason = "every interpolation weight lies strictly between 0 and 1, so the result lies between the two anchors and the 16-bit saturation never acts"
+
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["scan_mode ? rst_n_pin"]
+reason = "the reset bypass is taken only in scan mode, and functional simulation holds scan_mode at 0"
+
+[[coverage.exclude]]
+module = "smoother"
+text = ["default: state <= IDLE"]
+reason = "the read-modify-write states use seven of the eight state codes, and no input leads to the eighth"

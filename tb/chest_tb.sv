@@ -180,6 +180,8 @@ module chest_tb;
   bit go_matrix = 1'b1;
   bit go_cov = 1'b1;
   bit ready_hold = 1'b0;
+  bit matrix_hold = 1'b0;
+  bit cov_hold = 1'b0;
 
   // Forced m_matrix_tready stalls at chosen beats of a slot
   int stall_beat [$];
@@ -196,6 +198,16 @@ module chest_tb;
   longint symbol_end_cycle = -1;
   int figure_groups = 0;
   int cov_groups_seen = 0;
+
+  // Cycle of a chosen input or output beat, to check the order of two streams
+  int anchor_mark = -1;
+  int resid_mark = -1;
+  int matrix_mark = -1;
+  int cov_mark = -1;
+  longint anchor_mark_cycle = -1;
+  longint resid_mark_cycle = -1;
+  longint matrix_mark_cycle = -1;
+  longint cov_mark_cycle = -1;
 
   // APB bookkeeping
   realtime apb_end_time = -1.0;
@@ -232,10 +244,15 @@ module chest_tb;
     $display("%0.3f ns [%s] %s", $realtime, test_name, message);
   endfunction
 
-  // Clocks
+  // Clocks, clk held low while paused
+  bit clk_paused = 1'b0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(clk_period_ns / 2.0);
+      if (!clk_paused || clk) clk = ~clk;
+    end
   end
 
   // Start pclk off the clk grid so the two clocks drift against each other
@@ -330,6 +347,7 @@ module chest_tb;
   // Anchor driver
   always @(posedge clk) begin
     if (s_anchor_tvalid && s_anchor_tready === 1'b1) begin
+      if (anchor_accepted == anchor_mark) anchor_mark_cycle = cycle;
       anchor_accepted++;
       if (s_anchor_tuser && first_anchor_cycle < 0) first_anchor_cycle = cycle;
       if (anchor_queue.size() > 0) void'(anchor_queue.pop_front());
@@ -347,6 +365,7 @@ module chest_tb;
   // Residual driver
   always @(posedge clk) begin
     if (s_resid_tvalid && s_resid_tready === 1'b1) begin
+      if (resid_accepted == resid_mark) resid_mark_cycle = cycle;
       resid_accepted++;
       if (s_resid_tuser && first_resid_cycle < 0) first_resid_cycle = cycle;
       if (resid_queue.size() > 0) void'(resid_queue.pop_front());
@@ -359,6 +378,42 @@ module chest_tb;
       resid_next_valid = resid_queue.size() > 0 && go_resid;
       if (resid_next_valid) resid_next = resid_queue[0][257:0];
     end
+  end
+
+  // Handshake outputs change only at a rising edge of their own clock
+  // A change in the same time step as the edge is recorded before or after
+  // the edge itself, so each check looks back from the following edge.
+  realtime clk_rise_time = 0.0;
+  realtime pclk_rise_time = 0.0;
+  realtime stream_change_time = 0.0;
+  realtime pready_change_time = 0.0;
+
+  // Wait on the changes in a loop, because the simulator may evaluate an
+  // always block of this form as logic, where the time is not that of the change.
+  initial forever begin
+    @(s_anchor_tready or s_resid_tready or m_matrix_tvalid or m_cov_tvalid);
+    stream_change_time = $realtime;
+  end
+
+  initial forever begin
+    @(pready);
+    pready_change_time = $realtime;
+  end
+
+  always @(clk) begin
+    if (stream_change_time > clk_rise_time && stream_change_time != $realtime) begin
+      fail($sformatf("a stream TVALID or TREADY changed at %0.3f ns, between clk edges", stream_change_time));
+      stream_change_time = 0.0;
+    end
+    if (clk) clk_rise_time = $realtime;
+  end
+
+  always @(pclk) begin
+    if (pready_change_time > pclk_rise_time && pready_change_time != $realtime) begin
+      fail($sformatf("PREADY changed at %0.3f ns, between pclk edges", pready_change_time));
+      pready_change_time = 0.0;
+    end
+    if (pclk) pclk_rise_time = $realtime;
   end
 
   // Reset window after rst_n falls
@@ -425,6 +480,7 @@ module chest_tb;
         end
       end
       matrix_received++;
+      if (matrix_received == matrix_mark) matrix_mark_cycle = cycle;
     end
 
     // Choose the next TREADY
@@ -437,7 +493,7 @@ module chest_tb;
       stall_cursor++;
       stall_now = 1'b1;
     end
-    matrix_next_ready = go_matrix && !stall_now && !ready_hold;
+    matrix_next_ready = go_matrix && !stall_now && !ready_hold && !matrix_hold;
   end
 
   // Covariance monitor
@@ -472,9 +528,10 @@ module chest_tb;
         end
       end
       cov_received++;
+      if (cov_received == cov_mark) cov_mark_cycle = cycle;
     end
 
-    cov_next_ready = go_cov && !ready_hold;
+    cov_next_ready = go_cov && !ready_hold && !cov_hold;
   end
 
   // APB master, driven 1 ns after a pclk edge and sampled on the falling edge
@@ -1095,6 +1152,7 @@ module chest_tb;
   // Register map, start handshake and stream errors
   initial begin
     logic [31:0] status;
+    logic [11:0] neighbour;
     int first_group;
     int cut;
     wait (test_go);
@@ -1154,6 +1212,18 @@ module chest_tb;
       foreach (unmapped_addresses[i]) begin
         apb_write(unmapped_addresses[i], 32'hFFFF_FFFF, 4'hF, 1'b1);
         apb_check(unmapped_addresses[i], 32'h0, 1'b1);
+      end
+
+      // Every address one bit away from a register is unmapped
+      note("addresses one bit away from each register");
+      for (int i = 0; i < 5; i++) begin
+        for (int b = 0; b < 12; b++) begin
+          neighbour = (12'(i) << 2) ^ (12'h1 << b);
+          if (neighbour > ADDR_INFO || neighbour[1:0] != 2'b00) begin
+            apb_write(neighbour, 32'hFFFF_FFFF, 4'hF, 1'b1);
+            apb_check(neighbour, 32'h0, 1'b1);
+          end
+        end
       end
       apb_check(ADDR_K, 32'h6, 1'b0);
       apb_check(ADDR_RB_COUNT, 32'h23, 1'b0);
@@ -1325,6 +1395,145 @@ module chest_tb;
     end
   end
 
+  // Wait until at most the given numbers of expected output beats are missing
+  task automatic wait_outputs(input int matrix_left, input int cov_left, input string what);
+    for (int limit = 0; matrix_expect.size() > matrix_left || cov_expect.size() > cov_left; limit++) begin
+      if (limit > 4 * IDLE_LIMIT) begin
+        fail($sformatf("%s: %0d matrix and %0d covariance beats still missing", what, matrix_expect.size(),
+                       cov_expect.size()));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Place the marks on the first beat of each new slot or symbol and the last old output beat
+  task automatic set_marks(input int old_anchor_beats, input int old_resid_beats);
+    anchor_mark = anchor_accepted + anchor_queue.size() + old_anchor_beats;
+    resid_mark = resid_accepted + resid_queue.size() + old_resid_beats;
+    matrix_mark = matrix_received + matrix_expect.size();
+    cov_mark = cov_received + cov_expect.size();
+    anchor_mark_cycle = -1;
+    resid_mark_cycle = -1;
+    matrix_mark_cycle = matrix_expect.size() == 0 ? cycle : -1;
+    cov_mark_cycle = cov_expect.size() == 0 ? cycle : -1;
+  endtask
+
+  // A new slot or symbol may only go in once the old one is out
+  task automatic check_marks();
+    if (anchor_mark_cycle < 0 || resid_mark_cycle < 0 || matrix_mark_cycle < 0 || cov_mark_cycle < 0)
+      fail("a marked beat was never seen");
+    if (anchor_mark_cycle < matrix_mark_cycle)
+      fail($sformatf("first anchor beat of the new slot taken at cycle %0d, before the last matrix beat of the old one at %0d",
+                     anchor_mark_cycle, matrix_mark_cycle));
+    if (resid_mark_cycle < cov_mark_cycle)
+      fail($sformatf("first residual beat of the new symbol taken at cycle %0d, before the last covariance beat of the old one at %0d",
+                     resid_mark_cycle, cov_mark_cycle));
+    note($sformatf("new slot in %0d cycles after the old one out, new symbol in %0d cycles after the old one out",
+                   anchor_mark_cycle - matrix_mark_cycle, resid_mark_cycle - cov_mark_cycle));
+    anchor_mark = -1;
+    resid_mark = -1;
+    matrix_mark = -1;
+    cov_mark = -1;
+  endtask
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) != value) fail($sformatf("STATUS 0x%03h %s", status, what));
+  endtask
+
+  // Start during live traffic
+  initial begin
+    logic [31:0] status;
+    int old_rest;
+    wait (test_go);
+    if (test_name == "restart") begin
+      note("start during a pass and inside a symbol, N 5 to 21, k 4 to 2");
+      load_case("short");
+      start_core(case_n, case_k);
+
+      // Send the old slot, one symbol and the first group and a half of the next
+      expect_matrix(0, matrix_count);
+      expect_cov(0, cov_count);
+      push_anchor(0, anchor_count);
+      push_resid(0, symbol_beats + 30);
+      old_rest = symbol_beats - 30;
+      wait_outputs(matrix_count - 100, cov_count, "first matrix beats of the old slot");
+      matrix_hold = 1'b1;
+      while (resid_queue.size() > 0) @(posedge clk);
+      wait_status(SLOT_BUSY | SYMBOL_BUSY, SLOT_BUSY | SYMBOL_BUSY, 10, "a held pass and an open symbol", status);
+
+      // Start with the pass stalled and the symbol stopped
+      set_marks(0, old_rest);
+      start_request(21, 2, 1'b0);
+      repeat (20) @(posedge pclk);
+      expect_status(PENDING | ARMED | SLOT_BUSY | SYMBOL_BUSY, PENDING | ARMED | SLOT_BUSY | SYMBOL_BUSY,
+                    "while both paths hold old data");
+
+      // Finish the old symbol, then offer the new case on both inputs
+      push_resid(symbol_beats + 30, old_rest);
+      load_case("stalls");
+      if (case_n != 21 || case_k != 2) fail("stalls is not an N = 21, k = 2 case");
+      expect_cov(0, cov_count);
+      push_resid(0, resid_count);
+      expect_matrix(0, matrix_count);
+      push_anchor(0, anchor_count);
+
+      // The covariance path switches alone while the pass is still held
+      wait_outputs(MATRIX_MAX, 0, "new symbols with the pass held");
+      if (anchor_mark_cycle >= 0) fail("an anchor beat was taken while the old pass was held");
+      expect_status(PENDING | ARMED | SLOT_BUSY, PENDING | ARMED | SLOT_BUSY, "with the anchor path still in its old pass");
+      matrix_hold = 1'b0;
+      wait_drained("old pass, then the new slots");
+      wait_started();
+      check_marks();
+      check_idle_status(32'h0);
+
+      note("start with the covariance output held and no slot open, N 2 to 5, k 1 to 4");
+      load_case("edges_n2");
+      start_core(case_n, case_k);
+      cov_hold = 1'b1;
+      expect_matrix(0, matrix_count);
+      push_anchor(0, anchor_count);
+      expect_cov(0, 2 * symbol_cov_beats);
+      push_resid(0, 2 * symbol_beats);
+      wait_outputs(0, 2 * symbol_cov_beats, "old slots with the covariance output held");
+      while (resid_queue.size() > 0) @(posedge clk);
+      wait_status(SLOT_BUSY | SYMBOL_BUSY, SYMBOL_BUSY, 10, "held groups and no open slot", status);
+
+      // The anchor path switches at once and runs a slot while the old groups wait
+      set_marks(0, 0);
+      start_request(5, 4, 1'b0);
+      load_case("short");
+      expect_matrix(0, matrix_count);
+      push_anchor(0, anchor_count);
+      wait_outputs(0, COV_MAX, "new slot with the covariance output held");
+      expect_status(PENDING | ARMED | SYMBOL_BUSY, PENDING | ARMED | SYMBOL_BUSY,
+                    "with the covariance path still holding old groups");
+
+      // New symbols wait behind the held groups
+      expect_cov(0, cov_count);
+      push_resid(0, resid_count);
+      repeat (20) @(posedge pclk);
+      if (resid_mark_cycle >= 0) fail("a residual beat of a new symbol was taken while old groups were held");
+      expect_status(PENDING | SYMBOL_BUSY, PENDING | SYMBOL_BUSY, "with new symbols waiting behind old groups");
+      cov_hold = 1'b0;
+      wait_drained("old groups, then the new symbols");
+      wait_started();
+      check_marks();
+      check_idle_status(32'h0);
+
+      // Beats ahead of the first TUSER after a start are dropped without an error
+      note("start with a slot and a symbol offered without their first beats");
+      start_core(case_n, case_k);
+      push_anchor(1, slot_beats - 1);
+      push_resid(1, symbol_beats - 1);
+      stream_case();
+      test_done = 1'b1;
+    end
+  end
+
   // Core and APB resets in mid-traffic
   initial begin
     logic [31:0] status;
@@ -1368,6 +1577,21 @@ module chest_tb;
       ready_hold = 1'b0;
       restart_case(1'b0);
 
+      // The rest of the cut slot and symbol come first and must be dropped up to the next TUSER
+      note("core reset in mid-slot and mid-symbol, then the rest of both offered again");
+      start_core(case_n, case_k);
+      expect_cov(0, 8);
+      push_anchor(0, slot_beats / 2);
+      push_resid(0, group_size(0) + 6);
+      wait_drained("half a slot and a group and a half");
+      wait_status(SLOT_BUSY | SYMBOL_BUSY, SLOT_BUSY | SYMBOL_BUSY, 10, "an open slot and symbol", status);
+      assert_core_reset();
+      core_reset_cycle(1'b0);
+      check_no_start();
+      push_anchor(slot_beats / 2, slot_beats - slot_beats / 2);
+      push_resid(group_size(0) + 6, symbol_beats - group_size(0) - 6);
+      restart_case(1'b0);
+
       for (int starts = 1; starts <= 3; starts++) begin
         note($sformatf("core reset after %0d more start(s)", starts));
         for (int i = 0; i < starts; i++) start_core(case_n, case_k);
@@ -1375,6 +1599,26 @@ module chest_tb;
         core_reset_cycle(1'b0);
         check_no_start();
       end
+      restart_case(1'b0);
+
+      // The APB side leaves its copy of the core reset first, so the core still reads as in reset
+      note("clk stopped across the end of a core reset");
+      assert_core_reset();
+      repeat (6) @(posedge clk);
+      flush_streams();
+      clk_paused = 1'b1;
+      if ($realtime - rst_fall_time < 45.0) #(45.0 - ($realtime - rst_fall_time));
+      rst_n = 1'b1;
+      repeat (10) @(posedge pclk);
+      read_status(status);
+      if ((status & (CORE_READY | ARMED | PENDING)) != 0)
+        fail($sformatf("STATUS 0x%03h with the core still in reset and clk stopped", status));
+      apb_write(ADDR_CTRL, 32'h1, 4'h1, 1'b1);
+      expect_status(PENDING, 32'h0, "after a start refused with the core in reset");
+      clk_paused = 1'b0;
+      wait_status(CORE_READY, CORE_READY, 20, "CORE_READY once clk runs again", status);
+      if ((status & (ARMED | PENDING)) != 0) fail($sformatf("STATUS 0x%03h: the core came out of reset started", status));
+      check_no_start();
       restart_case(1'b0);
 
       // Core reset with a start in flight, from before the access edge on
@@ -1516,6 +1760,7 @@ module chest_tb;
       "resets": watchdog_us = 100.0;
       "apb": watchdog_us = 50.0;
       "one_group": watchdog_us = 10.0;
+      "restart": watchdog_us = 36.0;
       default: begin
         watchdog_us = 1.0;
         fail({"unknown test ", test_name});
