@@ -212,8 +212,8 @@ It then stores V as the new R[g] and sends V. So k = 0 passes the new
 covariance straight through, and a larger k smooths more. V lies between R and
 S, so the saturation never acts.
 
-A group index has no stored estimate after a core reset and after every start
-that takes effect. A group without one sends V = S and stores it. A group whose
+A group index has no stored estimate after a core reset and after the
+covariance path adopts the configuration of a start (see Start). A group without one sends V = S and stores it. A group whose
 residuals were discarded (see Stream errors) leaves its stored estimate as it
 was.
 

@@ -10,14 +10,22 @@ LAYOUT_PYTHON ?= python3
 # Platform files that the layout reads beside the Liberty and LEF lists
 KIT_TRACKS ?= $(KIT_DIR)/openRoad/make_tracks.tcl
 KIT_RC ?= $(KIT_DIR)/setRC.tcl
+KIT_LYT ?= $(KIT_DIR)/KLayout/asap7.lyt
+KIT_RCX ?= $(KIT_DIR)/rcx_patterns.rules
+MACRO_GDS ?= $(wildcard $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/gds/$(name).gds))
 
 export LAYOUT_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
-export TECH_LEF CELL_LEF MACRO_LEF LIB_SS LIB_FF MACRO_LIB KIT_TRACKS KIT_RC
+export TECH_LEF CELL_LEF MACRO_LEF LIB_SS LIB_FF MACRO_LIB KIT_TRACKS KIT_RC KIT_RCX
 
 FLOORPLAN_DIR = $(LAYOUT_BUILD)/floorplan
 PLACE_DIR = $(LAYOUT_BUILD)/place
+CTS_DIR = $(LAYOUT_BUILD)/cts
+ROUTE_DIR = $(LAYOUT_BUILD)/route
+FINAL_DIR = $(LAYOUT_BUILD)/final
 FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl)
+TIMED_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl modes.tcl clocks.tcl timing.tcl area.tcl)
+LAYOUT_SDCS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
 # Run one stage script and keep its log
 # Pipe through tee under pipefail so that a failing stage still fails make.
@@ -43,11 +51,46 @@ $(PLACE_DIR)/timing_shift.rpt: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SHIFT_
 
 # Draw the placed design, which the router cannot do itself
 $(PLACE_DIR)/$(LAYOUT_DESIGN).png: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb flow/image.py flow/settings.tcl
-	$(LAYOUT_PYTHON) flow/image.py
+	$(LAYOUT_PYTHON) flow/image.py place
+
+cts: $(CTS_DIR)/$(LAYOUT_DESIGN).odb
+
+global-route: $(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb
+
+route: $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb
+
+finish: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(FINAL_DIR)/$(LAYOUT_DESIGN).gds $(FINAL_DIR)/$(LAYOUT_DESIGN).png
+
+$(CTS_DIR)/$(LAYOUT_DESIGN).odb: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/cts.tcl flow/macro_clocks.tcl
+	@mkdir -p $(@D)
+	@echo "cts: $<"
+	$(call run_stage,flow/cts.tcl,$(@D)/cts.log)
+
+$(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb: $(CTS_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/global_route.tcl
+	@mkdir -p $(@D)
+	@echo "global route: $<"
+	$(call run_stage,flow/global_route.tcl,$(@D)/global_route.log)
+
+$(ROUTE_DIR)/$(LAYOUT_DESIGN).odb: $(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/route.tcl
+	@echo "detailed route: $<"
+	$(call run_stage,flow/route.tcl,$(@D)/route.log)
+
+$(FINAL_DIR)/$(LAYOUT_DESIGN).odb: $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/finish.tcl
+	@mkdir -p $(@D)
+	@echo "finish: $<"
+	$(call run_stage,flow/finish.tcl,$(@D)/finish.log)
+
+# Stream the cells' and macros' layouts into the routed DEF
+$(FINAL_DIR)/$(LAYOUT_DESIGN).gds: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb flow/gds.py
+	$(LAYOUT_PYTHON) flow/gds.py --def $(FINAL_DIR)/$(LAYOUT_DESIGN).def --out $@ \
+	    --tech $(KIT_LYT) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) --gds $(CELL_GDS) $(MACRO_GDS)
+
+$(FINAL_DIR)/$(LAYOUT_DESIGN).png: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb flow/image.py flow/settings.tcl
+	$(LAYOUT_PYTHON) flow/image.py final
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(LAYOUT_DESIGN).def \
 	    --settings flow/settings.tcl --limits signoff/chest.limits.toml \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-.PHONY: floorplan place check-floorplan
+.PHONY: floorplan place cts global-route route finish check-floorplan

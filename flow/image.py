@@ -18,11 +18,15 @@ def tcl_setting(name):
 
 design = tcl_setting("design")
 width = int(tcl_setting("image_width"))
-place_dir = os.path.join(os.environ["LAYOUT_BUILD"], "place")
-def_path = os.path.join(place_dir, design + ".def")
-png_path = os.path.join(place_dir, design + ".png")
+stage = sys.argv[1] if len(sys.argv) > 1 else "place"
+if stage not in ("place", "final"):
+    sys.exit("image: no stage %s, give place or final" % stage)
+stage_dir = os.path.join(os.environ["LAYOUT_BUILD"], stage)
+def_path = os.path.join(stage_dir, design + ".def")
+png_path = os.path.join(stage_dir, design + ".png")
+routed = stage == "final"
 
-# Read the placed design with its cell and macro outlines only
+# Read the design with its cell and macro outlines, and the wires of a routed one
 options = db.LoadLayoutOptions()
 options.warn_level = 0
 config = options.lefdef_config
@@ -30,7 +34,9 @@ config.lef_files = os.environ["TECH_LEF"].split() + os.environ["CELL_LEF"].split
 config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_special_routing = False
-config.produce_routing = False
+config.produce_routing = routed
+config.produce_net_names = routed
+config.net_property_name = "net"
 config.produce_via_geometry = False
 config.produce_obstructions = False
 config.produce_blockages = False
@@ -49,6 +55,7 @@ groups = [
     ("scan flops", r"^SDFH", 0x3a6fd8),
     ("other registers and clock gates", r"^(DFF|ICG)", 0xe08a2c),
     ("taps", r"^TAPCELL", 0x707070),
+    ("fill", r"^FILLER", 0xf0f0f0),
     ("logic", r"", 0xc0c0c0),
 ]
 picture = db.Layout()
@@ -76,6 +83,21 @@ die = top.bbox()
 die_layer = picture.layer(len(groups) + 2, 0)
 canvas.shapes(die_layer).insert(die)
 
+# Draw the clock nets' wires of a routed design over the cells
+clock_layer = picture.layer(len(groups) + 3, 0)
+clock_shapes = 0
+if routed:
+    for index in layout.layer_indexes():
+        if not re.match(r"M[1-7]$", layout.get_info(index).name):
+            continue
+        for shape in top.shapes(index).each():
+            net = layout.properties(shape.prop_id) if shape.prop_id else []
+            names = [value for key, value in net if key == "net"]
+            if names and re.match(r"(clk|pclk|clknet_|macro_clock_)", str(names[0])):
+                canvas.shapes(clock_layer).insert(shape.bbox())
+                clock_shapes += 1
+    print("image: %6d clock wire shapes" % clock_shapes)
+
 # Draw them on white
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -93,6 +115,12 @@ node = lay.LayerProperties()
 node.source = "%d/0" % (len(groups) + 2)
 node.frame_color = 0x000000
 node.dither_pattern = 1
+view.insert_layer(view.end_layers(), node)
+node = lay.LayerProperties()
+node.source = "%d/0" % (len(groups) + 3)
+node.fill_color = 0x8a1fb0
+node.frame_color = 0x8a1fb0
+node.dither_pattern = 0
 view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_box(die.to_dtype(layout.dbu).enlarged(2.0, 2.0))

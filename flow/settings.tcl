@@ -57,8 +57,9 @@ set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Routing
+# The clock range binds only the trunks, which reach no register or macro pin
 set routing_layers_signal {M2 M7}
-set routing_layers_clock {M4 M7}
+set routing_layers_clock {M5 M7}
 
 # Scan
 set scan_flop_pattern DFFHQN*
@@ -79,6 +80,45 @@ set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 set place_netlist_skip {TAPCELL*}
 set timing_report_paths 5
+
+# Clock tree
+set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 15
+set cts_trunk_rule {width *2 spacing *2}
+set cts_clock_port clk
+set cts_corners {ss ff}
+set report_clocks {clk pclk}
+# Leave the resets and scan ports out of the port registers, which are timed as constants or by bounds
+set clock_port_skip {rst_n presetn scan_*}
+
+# SRAM clock taps
+# Clock the SRAMs this much ahead of the registers' mean arrival at the slow
+# corner, which is hold margin on their inputs and time on the read path.
+set macro_clock_pin clk
+set macro_clock_lead 50.0
+set macro_clock_tolerance 10.0
+set macro_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set macro_clock_delay 35.0
+set macro_clock_reach 40.0
+set macro_clock_rounds 4
+
+# Timing repair
+set repair_setup_margin 5.0
+set repair_hold_margin 10.0
+
+# Global routing
+set route_layer_adjustment 0.20
+set route_max_setup_miss -40.0
+
+# Detailed routing
+set route_thread_count 8
+set route_end_iteration 64
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set final_netlist_skip {TAPCELL* FILLER*}
 
 # Layout picture
 set image_width 900
