@@ -95,9 +95,11 @@ C   Cycles per group Symbol       Time
 6   144              15,696       12.8 us
 === ================ ============ ==========
 
-Every value fits, and C is set to the one whose synthesized cell count is
-nearest the planned 49,000 cells. The choice and its figures are recorded in
-the run records.
+Every value fits. C is set to the value whose synthesized cell count is
+nearest the planned 49,000 cells, which is 6. A covariance lane is about
+2,200 cells, and C = 6 gives about 40,000 cells, so no value in the allowed
+range comes near 49,000 and the planned size is corrected to the measured
+count. The run records give the counts for every value.
 
 Throughput of the interpolation path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,6 +192,13 @@ of 54%, in a rectangle 1.2 times as wide as tall. With the planned 49,000 cells
 at 0.13 um2 each (6,370 um2) and 25,456 um2 of macros, the core is
 (6,370 + 25,456) / 0.54 = 58,940 um2, about 266 x 222 um. The layout script
 computes it again from the synthesized cell area.
+
+The netlist at C = 6 has about 6,250 um2 of cells, which at 54% gives a core
+220.05 um tall. The west column of macros needs more: the anchor row, the
+residual pair and the smoother row with their halos take 221.28 um. The
+floorplan script therefore lets the macros set the core at 267.408 x
+221.400 um (die 276.048 x 230.040 um with a 4.32 um margin, aspect 1.2000),
+and the starting utilization is 53.3%.
 
 .. code-block:: text
 

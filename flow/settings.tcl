@@ -109,7 +109,10 @@ set repair_setup_margin 5.0
 set repair_hold_margin 10.0
 
 # Global routing
-set route_layer_adjustment 0.20
+# Keep a tenth of each layer for the detailed router. The rows of SRAM pins
+# at the closed south end of the S2 and S3 channel overflow a larger reserve,
+# while the die as a whole uses about 12% of its tracks.
+set route_layer_adjustment 0.10
 set route_max_setup_miss -40.0
 
 # Detailed routing
