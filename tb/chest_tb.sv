@@ -444,6 +444,17 @@ module chest_tb;
     if (quiet_outputs && m_cov_tvalid !== 1'b0) fail("m_cov_tvalid high after a core reset with no new start and input");
   end
 
+  // Judge the outputs only once the first reset has acted
+  // A netlist starts from random or all-ones state, so the stream outputs can
+  // show a beat in the first edges after the rst_n pin falls.
+  bit outputs_live = 1'b0;
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_edges < 3) reset_edges++;
+    if (reset_edges == 3) outputs_live = 1'b1;
+  end
+
   // Matrix monitor
   logic [131:0] matrix_held = '0;
   bit matrix_stalled = 1'b0;
@@ -455,7 +466,7 @@ module chest_tb;
     beat = {2'b00, m_matrix_tuser, m_matrix_tlast, m_matrix_tdata};
 
     // Check the hold rule while stalled
-    if (matrix_stalled && rst_n) begin
+    if (matrix_stalled && rst_n && outputs_live) begin
       if (m_matrix_tvalid !== 1'b1) fail("m_matrix_tvalid dropped before its beat was taken");
       else if (beat !== matrix_held) fail($sformatf("m_matrix beat changed while stalled: %h to %h", matrix_held, beat));
     end
@@ -463,7 +474,7 @@ module chest_tb;
     matrix_held = beat;
 
     // Compare a taken beat
-    if (m_matrix_tvalid === 1'b1 && m_matrix_tready) begin
+    if (outputs_live && m_matrix_tvalid === 1'b1 && m_matrix_tready) begin
       if (matrix_expect.size() == 0) begin
         fail($sformatf("unexpected matrix beat %h", beat));
       end else begin
@@ -506,7 +517,7 @@ module chest_tb;
     beat = {2'b00, m_cov_tuser, m_cov_tlast, m_cov_tdata};
 
     // Check the hold rule while stalled
-    if (cov_stalled && rst_n) begin
+    if (cov_stalled && rst_n && outputs_live) begin
       if (m_cov_tvalid !== 1'b1) fail("m_cov_tvalid dropped before its beat was taken");
       else if (beat !== cov_held) fail($sformatf("m_cov beat changed while stalled: %h to %h", cov_held, beat));
     end
@@ -514,7 +525,7 @@ module chest_tb;
     cov_held = beat;
 
     // Compare a taken beat
-    if (m_cov_tvalid === 1'b1 && m_cov_tready) begin
+    if (outputs_live && m_cov_tvalid === 1'b1 && m_cov_tready) begin
       if (cov_expect.size() == 0) begin
         fail($sformatf("unexpected covariance beat %h", beat));
       end else begin
