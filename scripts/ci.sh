@@ -26,8 +26,8 @@ step() {
 step model python3 model/test_model.py
 step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst build/ci/cases tests/cases"
 
-# Run the bench and the mutants under sign-off
-step function signoff run signoff/chest.toml --only lock,design,bench,mutants --out build/signoff/ci_function
+# Run the bench, the mutants and coverage under sign-off
+step function signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
 # Run the flow through placement
 step synthesis make synth
