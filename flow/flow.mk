@@ -21,6 +21,7 @@ FLOORPLAN_DIR = $(LAYOUT_BUILD)/floorplan
 PLACE_DIR = $(LAYOUT_BUILD)/place
 CTS_DIR = $(LAYOUT_BUILD)/cts
 ROUTE_DIR = $(LAYOUT_BUILD)/route
+ECO_DIR = $(LAYOUT_BUILD)/eco
 FINAL_DIR = $(LAYOUT_BUILD)/final
 FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl)
@@ -59,6 +60,8 @@ global-route: $(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb
 
 route: $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb
 
+eco: $(ECO_DIR)/$(LAYOUT_DESIGN).odb
+
 finish: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(FINAL_DIR)/$(LAYOUT_DESIGN).gds $(FINAL_DIR)/$(LAYOUT_DESIGN).png
 
 $(CTS_DIR)/$(LAYOUT_DESIGN).odb: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/cts.tcl flow/macro_clocks.tcl
@@ -75,7 +78,13 @@ $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb: $(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb $(LA
 	@echo "detailed route: $<"
 	$(call run_stage,flow/route.tcl,$(@D)/route.log)
 
-$(FINAL_DIR)/$(LAYOUT_DESIGN).odb: $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/finish.tcl
+# Repair on the extracted routed wires what the estimates missed
+$(ECO_DIR)/$(LAYOUT_DESIGN).odb: $(ROUTE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/eco.tcl
+	@mkdir -p $(@D)
+	@echo "eco: $<"
+	$(call run_stage,flow/eco.tcl,$(@D)/eco.log)
+
+$(FINAL_DIR)/$(LAYOUT_DESIGN).odb: $(ECO_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) $(TIMED_SCRIPTS) flow/finish.tcl
 	@mkdir -p $(@D)
 	@echo "finish: $<"
 	$(call run_stage,flow/finish.tcl,$(@D)/finish.log)
@@ -93,4 +102,4 @@ check-floorplan:
 	    --settings flow/settings.tcl --limits signoff/chest.limits.toml \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
-.PHONY: floorplan place cts global-route route finish check-floorplan
+.PHONY: floorplan place cts global-route route eco finish check-floorplan

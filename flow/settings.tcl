@@ -43,7 +43,8 @@ set pdn_power_net VDD
 set pdn_ground_net VSS
 set pdn_rail_layers {M1 M2}
 set pdn_rail_width 0.018
-set pdn_ring {width 1.0 spacing 0.5 offset 1.0}
+# The kit wants 1.0 um between M8 or M9 wires of 1.0 um that run side by side for 1.8 um or more
+set pdn_ring {width 1.0 spacing 1.0 offset 1.0}
 set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
 set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
 set pdn_stack_columns 2
@@ -68,6 +69,8 @@ set scan_cells SDFH*
 set scan_plain_flops {DFFASRHQNx1_*}
 set scan_chains {clk 16 pclk 1}
 set scan_enable_port scan_en
+# The value that each mode's constraints hold the scan enable at
+set scan_enable_modes {func 0 shift 1}
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_sync_first_stage {*.stage1*}
@@ -86,7 +89,9 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_skew 15
-set cts_trunk_rule {width *2 spacing *2}
+# Double the trunks' spacing only, because the width table of M5 to M7 has no
+# wire of twice the least width and the router tapers such wires back to it
+set cts_trunk_rule {width *1 spacing *2}
 set cts_clock_port clk
 set cts_corners {ss ff}
 set report_clocks {clk pclk}
@@ -105,22 +110,39 @@ set macro_clock_reach 40.0
 set macro_clock_rounds 4
 
 # Timing repair
-set repair_setup_margin 5.0
+# Aim setup repair 15 ps past zero, since extraction read the worst paths a
+# few ps slower than the global routes
+set repair_setup_margin 15.0
 set repair_hold_margin 10.0
+# Keep a tenth of the slew and load limits in hand on the global routes, where
+# extraction later read a scan-enable net 6% over its slew limit
+set repair_slew_margin 10
+set repair_cap_margin 10
 
 # Global routing
 # Keep a tenth of each layer for the detailed router. The rows of SRAM pins
 # at the closed south end of the S2 and S3 channel overflow a larger reserve,
 # while the die as a whole uses about 12% of its tracks.
 set route_layer_adjustment 0.10
+# Let detailed routing start with at most this many gcell edges over the
+# reserve. Those left sit at the same channel end, where tracks remain free.
+set route_max_overflow 2
 set route_max_setup_miss -40.0
 
 # Detailed routing
 set route_thread_count 8
 set route_end_iteration 64
 
+# ECO on the routed database
+# Repair the extracted slew and load misses with a small margin, and timing to
+# just past zero, so that few cells move and few nets are routed again.
+set eco_slew_margin 5
+set eco_cap_margin 5
+set eco_setup_margin 2.0
+set eco_hold_margin 2.0
+
 # Fill
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set final_netlist_skip {TAPCELL* FILLER*}
 
 # Layout picture

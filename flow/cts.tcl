@@ -1,0 +1,134 @@
+# Clock tree stage
+
+source [file join [file dirname [file normalize [info script]]] open.tcl]
+source [file join $flow_dir clocks.tcl]
+source [file join $flow_dir macro_clocks.tcl]
+set stage_start [clock seconds]
+set stage cts
+set out_dir [file join $::env(LAYOUT_BUILD) cts]
+file mkdir $out_dir
+
+read_db [file join $::env(LAYOUT_BUILD) place $design.odb]
+set mode func
+set constraints_file $::env(LAYOUT_SDC)
+source [file join $flow_dir constraints.tcl]
+set_dont_use $place_dont_use
+
+# Take the SRAM clock pins off the core clock
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $cts_clock_port] getNet]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm $macro_clock_pin]
+    if {[$iterm getNet] ne $clock_net} {
+        error "cts: [$inst getName] is not clocked straight from $cts_clock_port"
+    }
+    $iterm disconnect
+    lappend macro_clock_pins $iterm
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off $cts_clock_port"
+
+# Build the register trees with clock wires priced on the trunk layer
+set_wire_rc -clock -layer $cts_wire_layer
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none
+report_cts -out_file [file join $out_dir cts.rpt]
+puts "cts: tree built after [expr {[clock seconds] - $stage_start}] s"
+
+# Put the trunks, the clock nets that reach no register, on the rule of double spacing
+set trunk_layers [join $routing_layers_clock :]
+create_ndr -name clock_trunk \
+    -width [list M1:M4 *1 $trunk_layers [dict get $cts_trunk_rule width]] \
+    -spacing [list M1:M4 *1 $trunk_layers [dict get $cts_trunk_rule spacing]]
+set trunk_count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set drives_clock 0
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                set drives_clock 1
+            }
+        }
+        if {!$drives_clock} {
+            set trunk 0
+            break
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_count
+    }
+}
+puts "cts: $trunk_count trunk nets on the rule $cts_trunk_rule"
+
+# Hang each SRAM clock pin on a buffer of its own, ahead of the registers' mean arrival
+set ::clock_tree_built 1
+set hangings {}
+set index 0
+foreach iterm $macro_clock_pins {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]] macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend hangings [list $iterm $buffer]
+    incr index
+}
+estimate_parasitics -placement
+set target [expr {[mean_register_arrival $cts_clock_port ss] - $macro_clock_lead}]
+hang_macro_clocks $hangings $clock_net $target ss
+global_connect
+
+# Read both modes against the tree
+source [file join $flow_dir modes.tcl]
+set_dont_use $place_dont_use
+estimate_parasitics -placement
+
+protect_macro_clocks $hangings 1
+
+# Put a buffer between each data port and its logic
+# The timer leaves out the ports held by case analysis, which never switch.
+buffer_ports -inputs -outputs
+
+# Repair setup with the placement's wire estimates
+source [file join $flow_dir area.tcl]
+hold_scan_enable 0
+repair_design
+hold_scan_enable 1
+repair_timing -setup -setup_margin $repair_setup_margin
+puts "cts: setup repaired after [expr {[clock seconds] - $stage_start}] s"
+
+# Aim the SRAM clocks again, because setup repair changes the tree a little
+protect_macro_clocks $hangings 0
+set target [expr {[mean_register_arrival $cts_clock_port ss] - $macro_clock_lead}]
+hang_macro_clocks $hangings $clock_net $target ss
+protect_macro_clocks $hangings 1
+
+# Repair hold, and then setup where the hold cells took it
+repair_timing -hold -hold_margin $repair_hold_margin
+puts "cts: hold repaired after [expr {[clock seconds] - $stage_start}] s"
+repair_timing -setup -setup_margin $repair_setup_margin
+puts "cts: setup repaired again after [expr {[clock seconds] - $stage_start}] s"
+
+# Legalize the tree and the repairs
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+source [file join $flow_dir area.tcl]
+
+# Write the database before the reports
+write_db [file join $out_dir $design.odb]
+write_def [file join $out_dir $design.def]
+
+report_clock_figures $out_dir
+source [file join $flow_dir timing.tcl]
+puts "cts: done in [expr {[clock seconds] - $stage_start}] s"
