@@ -31,6 +31,7 @@ help:
 	@echo "make equiv-placed   prove the placed netlist $(PLACED_NETLIST) equal to the RTL"
 	@echo "make kit-check      check that the ASAP7 platform files are present"
 	@echo "make ci             run the checks of every landing"
+	@echo "make signoff        rebuild to GDS, then run the whole sign-off and the own checks"
 	@echo "Layout stages come from flow/flow.mk."
 
 synth: kit-check
@@ -51,4 +52,18 @@ ci:
 	@echo "ci: running scripts/ci.sh"
 	scripts/ci.sh
 
-.PHONY: help synth equiv equiv-placed ci
+# Whole sign-off from the RTL
+# The own checks run even when the sign-off command fails, so that one run
+# shows every miss.
+SIGNOFF_CONFIG = signoff/chest.toml
+
+signoff:
+	@echo "signoff: synthesis, layout to GDS, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) finish
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k check-floorplan scan-flush xcheck util-vt slack-report || status=1; \
+	exit $$status
+
+.PHONY: help synth equiv equiv-placed ci signoff

@@ -4,10 +4,14 @@ include = "signoff/chest.limits.toml"
 design = "design.json"
 patience = 2
 
+# Build folder, so that a second layout can be judged with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/chest.v"
-def = "build/final/chest.def"
-gds = "build/final/chest.gds"
+synth = "$build/synth/chest.v"
+def = "$build/final/chest.def"
+gds = "$build/final/chest.gds"
 
 # SRAM macros with the project's own behavioural models
 [[macro]]
