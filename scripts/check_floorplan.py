@@ -115,6 +115,9 @@ def def_sections(path):
     section = None
     statement = []
     ends = {"COMPONENTS", "PINS", "NETS", "SPECIALNETS", "VIAS", "BLOCKAGES"}
+    # Sections that the checks don't read, whose statements are kept whole
+    skipped = {"NONDEFAULTRULES", "PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "STYLES", "FILLS"}
+    ends |= skipped
     for token in tokens:
         if section is None and token in ends and not statement:
             section = token
@@ -129,6 +132,8 @@ def def_sections(path):
             if section:
                 if statement[0] == "-":
                     sections[section].append(statement[1:-1])
+                elif section in skipped:
+                    sections[section].append(statement[:-1])
                 elif statement[0] != section:
                     raise CheckError("cannot read %s statement %s" % (section, " ".join(statement[:6])))
             else:

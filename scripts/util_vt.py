@@ -52,8 +52,10 @@ def main():
         area = master["width"] * master["height"]
         if master["class"].startswith("BLOCK"):
             areas["macros"] += area
+        elif "SPACER" in master["class"]:
+            areas["fill"] += area
         elif any(word in master["class"] for word in PHYSICAL):
-            areas["taps and fill"] += area
+            areas["taps"] += area
         else:
             areas["standard cells"] += area
             suffix = re.search(r"_ASAP7_75t_([A-Z]+)$", component["master"])
@@ -63,11 +65,12 @@ def main():
         sys.exit("util_vt: FAIL, no standard cells in %s" % args.def_path)
 
     # Report
-    used = sum(areas.values())
+    # Fill only takes up what is left, so it counts towards no utilization
+    used = areas["standard cells"] + areas["taps"] + areas["macros"]
     print("util_vt: core %.0f um2, rows %.1f by %.1f um" % (core, (right - left) / dbu, (heights[-1] + pitch - heights[0]) / dbu))
-    for kind in ("standard cells", "taps and fill", "macros"):
+    for kind in ("standard cells", "taps", "macros", "fill"):
         print("util_vt: %-15s %9.0f um2" % (kind, areas[kind]))
-    print("util_vt: utilization %.1f%% of the core" % (100 * used / core))
+    print("util_vt: utilization %.1f%% of the core (standard cells, taps and macros; fill left out)" % (100 * used / core))
     print("util_vt: %-7s %7s %7s" % ("flavour", "cells", "share"))
     for flavour in ("LVT", "SLVT", "RVT", "other"):
         if flavours[flavour] or flavour in ("LVT", "SLVT"):
