@@ -31,7 +31,7 @@ help:
 	@echo "make equiv-placed   prove the placed netlist $(PLACED_NETLIST) equal to the RTL"
 	@echo "make kit-check      check that the ASAP7 platform files are present"
 	@echo "make ci             run the checks of every landing"
-	@echo "make signoff        rebuild to GDS, then run the whole sign-off and the own checks"
+	@echo "make signoff        rebuild to GDS and the hand-off views, then run the whole sign-off and the own checks"
 	@echo "Layout stages come from flow/flow.mk."
 
 synth: kit-check
@@ -58,9 +58,9 @@ ci:
 SIGNOFF_CONFIG = signoff/chest.toml
 
 signoff:
-	@echo "signoff: synthesis, layout to GDS, sign-off and the own checks"
+	@echo "signoff: synthesis, layout to GDS, hand-off views, sign-off and the own checks"
 	$(MAKE) synth
-	$(MAKE) finish
+	$(MAKE) finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k check-floorplan scan-flush xcheck util-vt slack-report || status=1; \
