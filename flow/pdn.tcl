@@ -32,7 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn_cut_pitch
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo $pdn_macro_halo
 add_pdn_stripe -grid macros -layer M8 -width [dict get $pdn_strap_m8 width] \
     -pitch [dict get $pdn_strap_m8 pitch] -offset [dict get $pdn_strap_m8 offset]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $pdn_cut_pitch -max_columns $pdn_macro_stack_columns
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch $pdn_cut_pitch
 
 pdngen

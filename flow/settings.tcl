@@ -48,6 +48,9 @@ set pdn_ring {width 1.0 spacing 1.0 offset 1.0}
 set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
 set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
 set pdn_stack_columns 2
+# The kit allows M5 and M7 no wider than 0.64 um across their direction, and
+# a stack of seven cuts onto a macro pin came to 0.716 um
+set pdn_macro_stack_columns 4
 set pdn_macro_halo 1.08
 set pdn_pin_layer M9
 set pdn_cut_pitch 0.114
