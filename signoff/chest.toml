@@ -98,3 +98,39 @@ reason = "the reset bypass is taken only in scan mode, and functional simulation
 module = "smoother"
 text = ["default: state <= IDLE"]
 reason = "the read-modify-write states use seven of the eight state codes, and no input leads to the eighth"
+
+# Faults that the project's own checks must find
+[[fault]]
+name = "scan_enable_cut"
+build = "python3 tests/faults/scan_enable_cut.py build/final/chest.v"
+command = "make scan-flush"
+says = "scan_flush: FAIL"
+needs = ["build/final/chest.v"]
+
+[[fault]]
+name = "output_unknown"
+build = "python3 tests/faults/output_unknown.py build/final/chest.v"
+command = "make xcheck"
+says = "xcheck: FAIL"
+needs = ["build/final/chest.v"]
+
+[[fault]]
+name = "macro_turned"
+build = "python3 tests/faults/macro_turned.py build/place/chest.def"
+command = "make check-floorplan"
+says = "check_floorplan: FAILED orientation"
+needs = ["build/place/chest.def"]
+
+[[fault]]
+name = "all_slvt"
+build = "python3 tests/faults/all_slvt.py build/final/chest.def"
+command = "make util-vt"
+says = "above 35%"
+needs = ["build/final/chest.def"]
+
+[[fault]]
+name = "no_database"
+build = "rm build/final/chest.odb"
+command = "make slack-report"
+says = "slack_report: FAIL, no database"
+needs = ["build/final/chest.odb", "build/final/chest.spef"]
