@@ -3,8 +3,11 @@ Runs
 
 Each row is one run of the flow from a clean synthesis, in order. Timing is at
 SS for setup and FF for hold, with 5% OCV and the specification's
-uncertainty. Overflow is of the trial or real global route, in gcell edges.
-Area is the standard-cell area of the synthesized netlist. The records beside
+uncertainty, from the flow's own report of the last stage reached (ideal
+clocks at placement, the tree and extracted wires at GDS). Overflow is of the
+trial or real global route, in gcell edges over the reserve. DRC is the
+detailed router's count. Area is the standard-cell area of the synthesized
+netlist. The records beside
 this file explain the runs that decided something.
 
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
@@ -17,9 +20,18 @@ Run What changed                              Stage     Setup WNS  Setup TNS  Ho
 5   Smoother word flags reset                 placement -40.4 ps   -95.9 ps   -11.5 ps
 6   Port select in a stage of its own         placement -16.8 ps   -31.0 ps   -9.8 ps
 7   Smoother shift in a state of its own      placement +16.1 ps   0          -10.5 ps   1        n/a   6,254
+8   Clock trees, routing, ECO, fill, GDS      GDS       +9.2 ps    0          +5.7 ps    0        0     6,254
+9   Macro supply stacks of four columns       GDS       +15.8 ps   0          +5.5 ps    1        0     6,254
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
 
 - ``01_first_synthesis.rst``: cell counts for C = 3 to 6 and the choice of C
 - ``02_placement_timing.rst``: placement timing and the four RTL cuts
+- ``03_first_signoff.rst``: layout to GDS, the whole sign-off of runs 8 and 9,
+  and a test of the ECO stage
+
+``signoff.csv`` holds the main figures of the last whole sign-off (run 9). It
+is written by ``signoff run signoff/chest.toml --record``, and each later
+sign-off compares its figures with it. ``layout.png`` is the final layout of
+run 9, drawn by ``flow/image.py``.
