@@ -40,6 +40,25 @@ channel estimator can keep streaming: the core discards beats until the next
 beat with TUSER high. Software should wait until STATUS.CORE_READY is 1 and
 then write CTRL.START.
 
+Clock tree
+----------
+
+The block's ``clk`` tree starts at the pin. The port budgets below count from
+the mean arrival at the block's registers, so the SoC must balance its tree to
+that arrival. The layout of commit ``d73b7e8`` gave these figures in the
+flow's own timing on the extracted wires:
+
+====== ======= ================= ========= ===========================
+Clock  Corner  Mean insertion    Skew      Port registers off the mean
+====== ======= ================= ========= ===========================
+clk    SS      307 ps            19.6 ps   within 10.6 ps
+clk    FF      194 ps            23.9 ps   within 8.3 ps
+====== ======= ================= ========= ===========================
+
+``pclk`` has a small tree of its own near the APB registers, 78 ps at SS.
+The SRAM clock pins are clocked 40 to 88 ps ahead of the registers' mean at
+SS, which gives their inputs hold margin.
+
 Port timing
 -----------
 
@@ -55,6 +74,11 @@ Ports                            Clock     Input delay   Output delay
 APB (``p*``)                     ``pclk``  4 ns          4 ns
 All ports in scan shift          both      4 ns          4 ns
 ================================ ========= ============= ==============
+
+The minimum input and output delays are 0. The smallest hold slack of the
+block, 3.2 ps at FF in the sign-off of commit ``d73b7e8``'s layout, is at the
+anchor stream's data inputs, so the estimator's outputs must not change
+before the mean clock arrival at the block's registers.
 
 The east outputs leave straight from registers next to the pins, and each
 TREADY input drives only the output stage, because the detector feeds its
@@ -74,11 +98,23 @@ Register programming
 A new start can be written while traffic runs. Each path takes the new values
 at its next slot or symbol boundary, and the stored estimates start again.
 
+Hand-off views
+--------------
+
+``make views`` writes the abstract (``chest.lef``), a Liberty model at SS and
+at FF (``chest_ss.lib``, ``chest_ff.lib``), the GDS, the netlist, the
+parasitics and both modes' constraints into ``build/views/``. Each Liberty
+model is written with only its own corner loaded, and without the port
+drivers, so the integrating level supplies its own. The constraints take their
+port budgets from the sign-off command's ``at_mean_arrival`` helper, which they
+source from its installed folder.
+
 Power
 -----
 
 The supply pins are the M9 straps. The static drop limit is 3% per rail at the
-typical corner, for the block alone. When the SoC grid adds its own drop, the
+typical corner, for the block alone. It was measured with every M9 strap
+held at the ideal supply, so the SoC's bumps and grid add their own drop. When the SoC grid adds its own drop, the
 total budget must be shared between the levels. Power figures come from the
 sustained workload run of the testbench. The SRAM macros have only a typical
 timing view, and their power is taken as 4 mW for each 256x256 and 1.5 mW for

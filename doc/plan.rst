@@ -193,12 +193,12 @@ at 0.13 um2 each (6,370 um2) and 25,456 um2 of macros, the core is
 (6,370 + 25,456) / 0.54 = 58,940 um2, about 266 x 222 um. The layout script
 computes it again from the synthesized cell area.
 
-The netlist at C = 6 has about 6,250 um2 of cells, which at 54% gives a core
-220.05 um tall. The west column of macros needs more: the anchor row, the
+The netlist at C = 6 has about 6,280 um2 of cells, which at 54% gives a core
+220.49 um tall. The west column of macros needs more: the anchor row, the
 residual pair and the smoother row with their halos take 221.28 um. The
 floorplan script therefore lets the macros set the core at 267.408 x
 221.400 um (die 276.048 x 230.040 um with a 4.32 um margin, aspect 1.2000),
-and the starting utilization is 53.3%.
+and the starting utilization is 53.6%.
 
 .. code-block:: text
 
@@ -219,9 +219,10 @@ the 266 um core. The two rows leave a middle band of 222 - 2 x 84 = 54 um.
 
 - The anchor row starts at the west end.
 - R0 and R1 are 46.8 um tall and sit in the middle band at the west end as a
-  facing pair. The covariance lanes sit directly south of their channel in the
-  south-west corner, so the residual broadcast travels about 30 um and never
-  goes round an 84 um macro.
+  facing pair. The covariance lanes are left to the placer, which puts them in
+  the middle band just east of the pair, so the residual broadcast never goes
+  round an 84 um macro. Held in the south-west corner instead, the lanes gave
+  a placed setup slack of -255.7 ps and crowded the routing there.
 - The smoother row starts about 55 um from the west end and leaves an east
   strip of about 30 um, below the matrix pins, for the covariance output stage.
 - The east edge is free of macros along its whole length.
@@ -243,15 +244,33 @@ for each 256x256 macro and 1.5 mW for each 64x256, 35 mW in all.
 Clock tree
 ----------
 
-One tree is built from the ``clk`` pin with BUFx12-class buffers and trunks on
-M5 to M7 under a double-width rule. The registers at the ports must lie within
-30 ps of the mean arrival. The SRAM clock pins are connected after the
-register tree is built, to an earlier tap, which gives the SRAM inputs hold
-margin and the read path the same time. A small separate tree serves ``pclk``
-near the APB registers.
+One tree is built from the ``clk`` pin with BUFx12f and BUFx16f buffers, its
+wires priced on M5, and trunks on M5 to M7 at double spacing. The trunks keep
+the least width, because M5 to M7 have no wire of twice that width and the
+router narrows such wires again. The registers at the ports must lie within
+30 ps of the mean arrival. The SRAM clock pins are taken off the clock before
+the register tree is built, and each is then hung on a buffer of its own, fed
+from a tree buffer near the SRAM whose arrival lies ahead of the registers'
+mean. That gives the SRAM inputs hold margin and costs the read path the same
+time. A small separate tree serves ``pclk`` near the APB registers.
 
 Frozen outline
 --------------
 
-The outline is frozen at RTL freeze and stated here then. It is not frozen
-yet.
+The outline is frozen with the RTL, and every later layout keeps it:
+
+=================== ===================================
+Item                Value
+=================== ===================================
+Die                 276.048 x 230.040 um (63,502.1 um2)
+Core                267.408 x 221.400 um (59,204.1 um2)
+Core margin         4.32 um on every side
+Aspect              1.2000
+=================== ===================================
+
+The outline came from a starting utilization of 54% at the 1.2 aspect,
+raised to the height that the west column of macros needs, which leaves a
+starting utilization of 53.6% (the synthesized cells and the macros over the
+core). Scan, the clock trees and timing repair brought it to 57.5% in the
+routed layout. The sign-off configuration holds the die's width and height
+to these values.
