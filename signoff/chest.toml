@@ -134,3 +134,14 @@ build = "rm build/final/chest.odb"
 command = "make slack-report"
 says = "slack_report: FAIL, no database"
 needs = ["build/final/chest.odb", "build/final/chest.spef"]
+
+# Frozen outline
+[[goal]]
+figure = "die_width_um"
+min = 276.047
+max = 276.049
+
+[[goal]]
+figure = "die_height_um"
+min = 230.039
+max = 230.041
