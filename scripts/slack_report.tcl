@@ -61,7 +61,7 @@ set groups [list \
     "accumulator loops" [list -from $accumulators -to $accumulators] \
     "detector inputs" [list -from $detector_inputs] \
     "detector outputs" [list -to $detector_outputs]]
-set checks {setup ss max hold ss min hold ff min}
+set checks {setup ss max setup ff max hold ss min hold ff min}
 
 # Find the worst slack of each group at each corner
 set failures {}
@@ -90,9 +90,9 @@ foreach {group selection} $groups {
 }
 
 # Print the table
-puts [format "slack_report: %-18s %9s %9s %9s" group "setup ss" "hold ss" "hold ff"]
+puts [format "slack_report: %-18s %9s %9s %9s %9s" group "setup ss" "setup ff" "hold ss" "hold ff"]
 foreach row $rows {
-    puts [format "slack_report: %-18s %9s %9s %9s" {*}$row]
+    puts [format "slack_report: %-18s %9s %9s %9s %9s" {*}$row]
 }
 puts "slack_report: slack in ps, mode func, $clock_note, $parasitics_note"
 if {[llength $negatives]} {
