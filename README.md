@@ -29,7 +29,7 @@ checks on the same layout. The run record is
 | Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | met |
 | Outline | 1.2 aspect, 54% starting utilization | 276.048 x 230.040 um, aspect 1.2000, 53.6% at the start (the macro column sets the height) | met |
 | Cells | about 49,000 planned | 39,875 synthesized at C = 6 (buffers and ties aside), 54,392 after layout; no C from 3 to 6 comes near | corrected to the measured size |
-| SLVT share | at most 35% of cells | 12.2% | met |
+| SLVT share | at most 35% of cells | 12.7% | met |
 | Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
 | Static drop | at most 3% per rail | VDD 1.65%, VSS 2.35% (ideal supplies at the M9 straps) | met |
 | Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.202 ns of 0.32 ns | met |
@@ -42,6 +42,15 @@ The SRAM macros have only a typical timing view, derated by 10%, and their
 power is taken as stated in the specification, so every figure that rests on
 them is an estimate. The kit has no antenna rules, so the antenna check does
 not apply. No item is open, so the project has no `signoff/pending` list.
+
+The project's own checks passed on the same layout: the scan flush through
+all 17 chains, the four-state check of the control outputs after reset,
+utilization (57.4%) and SLVT share, the floorplan check, and the slack report
+on the accumulator loops (+69.4 ps setup at SS, +10.5 ps hold at FF) and the
+detector ports (+16.3 ps and +14.0 ps). Sign-off's clocks check measures the
+port registers' skew against the mean clock arrival, so the project has no
+script of its own for it. Each own check failed once on a planted fault in
+sign-off's faults check.
 
 The RTL is frozen at commit `36e6766`, the last commit that changed `rtl/`.
 The frozen outline is the die of 276.048 x 230.040 um (63,502.1 um2), stated in
