@@ -254,6 +254,18 @@ from a tree buffer near the SRAM whose arrival lies ahead of the registers'
 mean. That gives the SRAM inputs hold margin and costs the read path the same
 time. A small separate tree serves ``pclk`` near the APB registers.
 
+Routing
+-------
+
+Signals are routed on M2 to M7 and reach the cells' M1 pins from M2. The
+clock nets are routed on M5 to M7. The global router keeps a tenth of each
+layer's tracks for the detailed router, and detailed routing starts only with
+at most two gcell edges over that reserve and setup within 40 ps of zero.
+After routing, the ECO stage extracts the wires and repairs any slew, load,
+setup or hold miss that the estimates hid. The kit has no antenna rules, so no
+antenna repair runs. Every gap in the rows is filled with LVT or SLVT filler
+cells, which carry no metal.
+
 Frozen outline
 --------------
 

@@ -8,7 +8,7 @@ computes a smoothed 8 x 8 covariance of the DMRS residuals for every two-RB
 precoding group, for the MIMO detector. It is closed as one flat ASAP7 macro,
 `chest`, at 1228.8 MHz, with ten SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
 ## Targets and results
 
