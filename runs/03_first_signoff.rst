@@ -117,6 +117,29 @@ stream's input (``s_anchor_tdata[15]`` to ``u_anchor.write_data``, 3.2 ps at
 FF). The sign-off figures lie within 4 ps of the flow's own report of the
 same layout (+15.8 ps setup at SS, +5.5 ps hold at FF).
 
+A larger hold margin
+--------------------
+
+The least hold slack of run 9, 3.2 ps at FF, sits on the anchor stream's
+inputs, whose minimum input delay is 0. A layout was built apart with the
+flow's hold margin raised from 10 to 20 ps (run 10). In the flow's own
+timing hold at FF rose from +5.5 to +12.3 ps, but setup at SS fell from
++15.8 to +2.1 ps, and the layout grew from 54,392 to 61,414 cells. Hold buffers had landed on the paths from
+``m_cov_tready`` to the covariance output register, which are the block's
+tightest setup paths:
+
+.. code-block:: text
+
+   Startpoint: m_cov_tready (input port clocked by clk)
+   Endpoint: u_cov.u_cov_out.out_data[221]$_DFFE_PP_
+     ^ input5930/Y (BUFx12f_ASAP7_75t_SL)
+     v hold18790/Y (BUFx4_ASAP7_75t_L)
+     v hold24022/Y (BUFx2_ASAP7_75t_L)
+                               2.1   slack (MET)
+
+The margin stays at 10 ps, and the integration notes state the input hold
+slack. Run 10 was not signed off.
+
 ECO stage
 ---------
 

@@ -22,6 +22,7 @@ Run What changed                              Stage     Setup WNS  Setup TNS  Ho
 7   Smoother shift in a state of its own      placement +16.1 ps   0          -10.5 ps   1        n/a   6,254
 8   Clock trees, routing, ECO, fill, GDS      GDS       +9.2 ps    0          +5.7 ps    0        0     6,254
 9   Macro supply stacks of four columns       GDS       +15.8 ps   0          +5.5 ps    1        0     6,254
+10  Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -29,7 +30,7 @@ Records:
 - ``01_first_synthesis.rst``: cell counts for C = 3 to 6 and the choice of C
 - ``02_placement_timing.rst``: placement timing and the four RTL cuts
 - ``03_first_signoff.rst``: layout to GDS, the whole sign-off of runs 8 and 9,
-  and a test of the ECO stage
+  the larger hold margin of run 10, and a test of the ECO stage
 
 ``signoff.csv`` holds the main figures of the last whole sign-off (run 9). It
 is written by ``signoff run signoff/chest.toml --record``, and each later
