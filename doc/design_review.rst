@@ -63,8 +63,9 @@ First review
    * - The south row held three facing pairs, 259.5 um before halos, in a
        266 um core, with no room left for the lanes and the output stage.
      - serious
-     - R0 and R1 move to the middle band at the west end, with the covariance
-       lanes south of their channel. The smoother row starts about 55 um in.
+     - R0 and R1 move to the middle band at the west end, and the covariance
+       lanes are placed just east of them. The smoother row starts about
+       55 um in.
      - Floorplan check in CI (row widths with halos, pin sides, orientation)
        and the placed layout picture
    * - The kit's 256x256 model ORs writes into the old word and drives X when
@@ -101,7 +102,8 @@ First review
        leaving about 3 ps before clock OCV.
      - minor
      - Hold buffers at SRAM inputs are expected and allowed for.
-     - Hold at FF in the routed runs
+     - Hold at FF in the whole sign-off of run 9, where every hold check
+       was met (least slack +3.2 ps, at the anchor inputs)
 
 Second review
 -------------
