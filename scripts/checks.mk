@@ -13,7 +13,7 @@ SCAN_NETLIST ?= $(call checked_layout,chest.v)
 XCHECK_NETLIST ?= $(call checked_layout,chest.v)
 UTIL_DEF ?= $(call checked_layout,chest.def)
 SLACK_DB ?= build/final/chest.odb
-SLACK_SPEF ?= $(wildcard build/final/chest.spef)
+SLACK_SPEF ?= build/final/chest.spef
 
 export CHECK_THREADS SLACK_DB SLACK_SPEF
 
