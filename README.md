@@ -16,7 +16,11 @@ All figures come from the whole sign-off (`signoff run signoff/chest.toml`)
 of the layout built from commit `d73b7e8`, run with the configuration of
 commit `b17220c`, which gave **SIGNOFF PASS**, and from the project's own
 checks on the same layout. The run record is
-[runs/03_first_signoff.rst](runs/03_first_signoff.rst).
+[runs/03_first_signoff.rst](runs/03_first_signoff.rst). `make signoff` from a
+clean checkout of commit `8a604a1` rebuilt the same layout, with the same
+timing and cell count, and gave SIGNOFF PASS again, with the recorded figures
+and the frozen outline met; its lock check found no locked copy to compare
+with in that checkout.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
