@@ -12,7 +12,9 @@ Trial layout
 ------------
 
 A first layout, from the same RTL, was signed off before the flow's last
-settings were in. Two checks failed there:
+settings were in. That run was cut short before the constraint, clock, drop,
+DRC, routing and mutant checks had reported. Of those that reported, two
+failed:
 
 - ``gatesim``: 0 of 18 runs passed on the netlists. From a random or all-ones
   start the stream outputs showed a beat in the first edges after the reset pin
