@@ -96,7 +96,10 @@ fault for each of the project's own checks:
    levels, record
 
 The DRC deck ran on a sample of 135 windows, so rules were not checked over
-the whole die. The ``rtl`` check proved all 426 outputs and 9,077 of the 9,778
+the whole die. Three more draws of 135 windows each
+(``signoff run signoff/chest.toml --only drc --seed N`` for N = 2, 3 and 4)
+also passed with no judged marker. The draws may overlap, so they cover at
+most 540 of the 672 windows. The ``rtl`` check proved all 426 outputs and 9,077 of the 9,778
 registers' next states equal to the RTL. The other 701 compare points, the
 first of them in the covariance lanes' multiplier registers, rest on 64
 random runs of 20,000 cycles without a difference, not on a proof. The antenna check does not apply, because the kit has no

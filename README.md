@@ -37,7 +37,7 @@ with in that checkout.
 | Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
 | Static drop | at most 3% per rail | VDD 1.65%, VSS 2.35% (ideal supplies at the M9 straps) | met |
 | Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.202 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows, and on three more draws of 135 | met |
 | LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
 | Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | met |
 | Power | none stated | 99.2 mW on the workload at TT, 69.5 mW of it in the SRAMs | estimate |
