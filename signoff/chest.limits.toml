@@ -89,3 +89,9 @@ figure = "die_aspect"
 value = "die_width_um / die_height_um"
 min = 1.19
 max = 1.21
+
+# Frozen outline: die 276.048 x 230.040 um from 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 63500.0
+max = 63504.0
