@@ -67,10 +67,13 @@ two ports, forms the conjugate product in a two-stage multiplier, and adds it
 into 32-bit I and Q accumulators in a loop of one cycle
 (``acc <= first ? product : acc + product``). Consecutive residuals update the
 same accumulator on back-to-back cycles, so this add and its select can't be
-pipelined. On the pass's last product the sum also loads the lane's result
-register with a valid bit, so the result of a pass is delivered even when no
-pass follows it. For the 12-residual last group of an odd RB count the pass
-still reads 24 words, and the products of words 12 to 23 are forced to zero.
+pipelined. The testbench run ``accumulate`` is the completion test of this
+loop, and fails unless the residuals of its two groups go in on consecutive
+cycles and the groups finish 24 ceil(36 / C) cycles apart. On the pass's last
+product the sum also loads the lane's result register with a valid bit, so the
+result of a pass is delivered even when no pass follows it. For the
+12-residual last group of an odd RB count the pass still reads 24 words, and
+the products of words 12 to 23 are forced to zero.
 
 The smoother keeps word w of group g in SRAM S(w mod 4) at address
 2g + (w div 4). It handles one word at a time: it reads the stored estimate,

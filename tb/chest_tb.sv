@@ -545,6 +545,96 @@ module chest_tb;
     cov_next_ready = go_cov && !ready_hold && !cov_hold;
   end
 
+  // Full-rate check of the accumulate run
+  longint fill_start [$];
+  longint fill_end [$];
+  longint group_out [$];
+  int fill_beats = 0;
+  int fill_gaps = 0;
+  int intervals_checked = 0;
+  int intervals_met = 0;
+  int cov_held_cycles = 0;
+
+  function automatic longint group_cycles();
+    int passes;
+    passes = (36 + lanes - 1) / lanes;
+    return 24 * passes;
+  endfunction
+
+  always @(posedge clk) begin
+    bit taken;
+    bit due;
+    int group;
+    longint interval;
+    if (test_name == "accumulate" && outputs_live) begin
+      taken = s_resid_tvalid && s_resid_tready === 1'b1;
+
+      // Expect a residual beat inside a group and right after the first group
+      // Both buffers are empty after the start, so the second group must follow
+      // the first without a gap.
+      due = fill_beats > 0 || (fill_end.size() == 1 && fill_start.size() == 1 && resid_accepted < resid_count &&
+                               cycle == fill_end[0] + 1);
+      if (due && !taken) begin
+        fill_gaps++;
+        fail($sformatf("no residual beat taken on cycle %0d, beat %0d of group %0d (TVALID %b, TREADY %b)", cycle,
+                       fill_beats, fill_end.size(), s_resid_tvalid, s_resid_tready));
+      end
+
+      // Record the fill
+      if (taken) begin
+        if (fill_beats == 0) fill_start.push_back(cycle);
+        fill_beats++;
+        if (s_resid_tlast) begin
+          fill_end.push_back(cycle);
+          fill_beats = 0;
+        end
+      end
+
+      // Time each group's last covariance beat against the group before
+      if (m_cov_tvalid === 1'b1 && m_cov_tready !== 1'b1) cov_held_cycles++;
+      if (m_cov_tvalid === 1'b1 && m_cov_tready === 1'b1 && m_cov_tlast === 1'b1) begin
+        group = group_out.size();
+        group_out.push_back(cycle);
+        if (group >= fill_end.size()) begin
+          fail($sformatf("covariance of group %0d came out before its last residual beat", group));
+        end else if (group == 0) begin
+          note($sformatf("group 0: residuals on cycles %0d to %0d, covariance done on cycle %0d", fill_start[0],
+                         fill_end[0], cycle));
+        end else begin
+          interval = cycle - group_out[group - 1];
+          note($sformatf("group %0d: residuals on cycles %0d to %0d, covariance done on cycle %0d, %0d after group %0d",
+                         group, fill_start[group], fill_end[group], cycle, interval, group - 1));
+
+          // Hold the interval only where the group waited for the lanes
+          if (fill_end[group] <= fill_end[group - 1] + group_cycles()) begin
+            intervals_checked++;
+            if (cov_held_cycles > 0)
+              fail($sformatf("m_cov_tready held the output for %0d cycles, so the group interval can't be judged",
+                             cov_held_cycles));
+            else if (interval != group_cycles())
+              fail($sformatf("group %0d finished %0d cycles after group %0d, expected %0d (24 x ceil(36 / %0d))", group,
+                             interval, group - 1, group_cycles(), lanes));
+            else
+              intervals_met++;
+          end
+        end
+      end
+    end
+  end
+
+  // Require every group of the case to have been timed
+  function automatic void check_full_rate();
+    int groups;
+    groups = cov_count / 8;
+    if (fill_end.size() != groups || group_out.size() != groups || intervals_checked != groups - 1) begin
+      fail($sformatf("full-rate check timed %0d fills, %0d outputs and %0d intervals of %0d groups", fill_end.size(),
+                     group_out.size(), intervals_checked, groups));
+      return;
+    end
+    note($sformatf("full rate: %0d groups, %0d fill gaps, %0d of %0d intervals at %0d cycles", groups, fill_gaps,
+                   intervals_met, intervals_checked, group_cycles()));
+  endfunction
+
   // APB master, driven 1 ns after a pclk edge and sampled on the falling edge
   typedef enum int {APB_RAW, APB_WRITE, APB_CHECK, APB_STATUS, APB_POLL} apb_operation_t;
   apb_operation_t apb_operation = APB_RAW;
@@ -1087,7 +1177,10 @@ module chest_tb;
   initial begin
     wait (test_go);
     case (test_name)
-      "accumulate": run_case("accumulate");
+      "accumulate": begin
+        run_case("accumulate");
+        check_full_rate();
+      end
       "edges": begin
         run_case("edges_n1");
         run_case("edges_n2");
