@@ -92,6 +92,7 @@ global_connect
 source [file join $flow_dir modes.tcl]
 set_dont_use $place_dont_use
 estimate_parasitics -placement
+read_modes
 
 protect_macro_clocks $hangings 1
 
@@ -114,6 +115,7 @@ hang_macro_clocks $hangings $clock_net $target ss
 protect_macro_clocks $hangings 1
 
 # Repair hold, and then setup where the hold cells took it
+read_modes
 repair_timing -hold -hold_margin $repair_hold_margin
 puts "cts: hold repaired after [expr {[clock seconds] - $stage_start}] s"
 repair_timing -setup -setup_margin $repair_setup_margin

@@ -23,6 +23,7 @@ proc extract_routed {out_dir name} {
     extract_parasitics -ext_model_file $::env(KIT_RCX)
     write_spef $spef
     read_spef $spef
+    read_modes
 }
 
 # Return the count of pins over their slew or load limits, with the scan enable free

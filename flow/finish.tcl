@@ -26,6 +26,7 @@ puts "final: written after [expr {[clock seconds] - $stage_start}] s"
 extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef [file join $out_dir $design.spef]
 read_spef [file join $out_dir $design.spef]
+read_modes
 report_clock_figures $out_dir
 source [file join $flow_dir timing.tcl]
 puts "final: done in [expr {[clock seconds] - $stage_start}] s"

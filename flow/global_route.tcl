@@ -20,6 +20,7 @@ puts "global route: routed after [expr {[clock seconds] - $stage_start}] s"
 
 # Repair timing on the routes' parasitics, setup again after the hold cells
 estimate_parasitics -global_routing
+read_modes
 puts [format "global route: setup WNS %.1f ps at ss before repair" [worst_slack -max -corner ss]]
 global_route -start_incremental
 hold_scan_enable 0
@@ -37,6 +38,7 @@ hold_scan_enable 1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+read_modes
 puts "global route: repaired after [expr {[clock seconds] - $stage_start}] s"
 
 check_placement -verbose

@@ -1,25 +1,33 @@
 # Both modes with a built tree
 
-# Read the functional constraints into the slow and fast scenes
-# Port budgets now follow the tree, because the constraints take the
-# register nearest the mean arrival as the reference of every port delay.
+# Give shift mode scenes of its own, the corners' scenes staying with func
 set ::clock_tree_built 1
 set_mode func
-set mode func
-set constraints_file $::env(LAYOUT_SDC)
-source [file join $flow_dir constraints.tcl]
-
-# Give shift mode scenes of its own and read its constraints
 set_mode shift
 define_scene shift_ss -mode shift -liberty [concat $::env(LIB_SS) $::env(MACRO_LIB)]
 define_scene shift_ff -mode shift -liberty [concat $::env(LIB_FF) $::env(MACRO_LIB)]
-set mode shift
-set constraints_file $::env(LAYOUT_SHIFT_SDC)
-source [file join $flow_dir constraints.tcl]
 set_mode func
 
-# Price the clock wires on the trunk layer again, which the kit's values replaced
-set_wire_rc -clock -layer $cts_wire_layer
+# Read both modes' constraints, and read them again whenever the parasitics change
+# Port budgets follow the tree: the constraints take the register nearest the
+# mean clock arrival, on the parasitics loaded at the time, as the reference of
+# every port delay. Read before the wires were priced, they took a register
+# 5.5 ps later at FF, and hold at the anchor inputs read 8.4 ps where sign-off
+# measured 3.2.
+proc read_modes {} {
+    global flow_dir cts_wire_layer
+    foreach {mode_name sdc} [list func $::env(LAYOUT_SDC) shift $::env(LAYOUT_SHIFT_SDC)] {
+        set_mode $mode_name
+        set ::mode $mode_name
+        set ::constraints_file $sdc
+        uplevel #0 [list source [file join $flow_dir constraints.tcl]]
+    }
+    set_mode func
+
+    # Price the clock wires on the trunk layer again, which the kit's values replaced
+    set_wire_rc -clock -layer $cts_wire_layer
+}
+read_modes
 
 # Free the scan enable of its case analysis, or hold it again
 # The timer gives the nets of a constant no slew, while sign-off still holds
