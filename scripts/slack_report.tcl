@@ -33,11 +33,6 @@ if {$::clock_tree_built} {
 }
 puts "slack_report: $clock_note"
 
-# Read the functional constraints
-set mode func
-set constraints_file $::env(LAYOUT_SDC)
-source [file join $flow_dir constraints.tcl]
-
 # Annotate parasitics
 set spef [expr {[info exists ::env(SLACK_SPEF)] ? $::env(SLACK_SPEF) : ""}]
 if {$spef ne ""} {
@@ -52,15 +47,32 @@ if {$spef ne ""} {
 }
 puts "slack_report: $parasitics_note"
 
+# Read the functional constraints once the parasitics are in
+# The port delays take the register nearest the mean clock arrival on the
+# parasitics loaded at the time as their reference.
+set mode func
+set constraints_file $::env(LAYOUT_SDC)
+source [file join $flow_dir constraints.tcl]
+
 # Collect the groups
 set accumulators [get_cells -quiet {u_cov.u_engine.g_lane*.u_lane.acc_re* u_cov.u_engine.g_lane*.u_lane.acc_im*}]
 set detector_inputs [get_ports -quiet -filter "direction == input" {m_matrix_* m_cov_*}]
 set detector_outputs [get_ports -quiet -filter "direction == output" {m_matrix_* m_cov_*}]
 puts "slack_report: [llength $accumulators] accumulator registers, [llength $detector_inputs] detector inputs, [llength $detector_outputs] detector outputs"
+set anchor_inputs [get_ports -quiet -filter "direction == input" {s_anchor_*}]
+set residual_inputs [get_ports -quiet -filter "direction == input" {s_resid_*}]
+set estimator_outputs [get_ports -quiet -filter "direction == output" {s_anchor_* s_resid_*}]
+set apb_inputs [get_ports -quiet {paddr* psel penable pwrite pwdata* pstrb* pprot*}]
+set apb_outputs [get_ports -quiet {prdata* pready pslverr}]
 set groups [list \
     "accumulator loops" [list -from $accumulators -to $accumulators] \
     "detector inputs" [list -from $detector_inputs] \
-    "detector outputs" [list -to $detector_outputs]]
+    "detector outputs" [list -to $detector_outputs] \
+    "anchor inputs" [list -from $anchor_inputs] \
+    "residual inputs" [list -from $residual_inputs] \
+    "estimator outputs" [list -to $estimator_outputs] \
+    "APB inputs" [list -from $apb_inputs] \
+    "APB outputs" [list -to $apb_outputs]]
 set checks {setup ss max setup ff max hold ss min hold ff min}
 
 # Find the worst slack of each group at each corner
