@@ -63,7 +63,7 @@ signoff:
 	$(MAKE) finish views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k check-floorplan scan-flush xcheck util-vt slack-report || status=1; \
+	$(MAKE) -k check-floorplan scan-flush xcheck util-vt slack-report views-check || status=1; \
 	exit $$status
 
 .PHONY: help synth equiv equiv-placed ci signoff

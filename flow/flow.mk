@@ -23,7 +23,7 @@ CTS_DIR = $(LAYOUT_BUILD)/cts
 ROUTE_DIR = $(LAYOUT_BUILD)/route
 ECO_DIR = $(LAYOUT_BUILD)/eco
 FINAL_DIR = $(LAYOUT_BUILD)/final
-VIEWS_DIR = $(LAYOUT_BUILD)/views
+VIEWS_DIR ?= $(LAYOUT_BUILD)/views
 FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl)
 TIMED_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl modes.tcl clocks.tcl timing.tcl area.tcl)
@@ -98,16 +98,24 @@ $(FINAL_DIR)/$(LAYOUT_DESIGN).gds: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb flow/gds.py
 $(FINAL_DIR)/$(LAYOUT_DESIGN).png: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb flow/image.py flow/settings.tcl
 	$(LAYOUT_PYTHON) flow/image.py final
 
-# Hand-off views: abstract, Liberty at SS and FF, and copies of the final files
-views: $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ss.lib $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ff.lib
+# Hand-off views: abstract, Liberty at SS and FF, the resolved constraints and copies of the final files
+VIEWS_CONSTRAINTS = $(addprefix $(VIEWS_DIR)/$(LAYOUT_DESIGN)_,func.sdc shift.sdc views_timing.rpt)
+
+views: $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ss.lib $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ff.lib $(VIEWS_CONSTRAINTS)
 	cp $(FINAL_DIR)/$(LAYOUT_DESIGN).gds $(FINAL_DIR)/$(LAYOUT_DESIGN).v $(FINAL_DIR)/$(LAYOUT_DESIGN).spef $(VIEWS_DIR)/
-	cp $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/
 	@echo "views: $$(ls $(VIEWS_DIR) | grep -v -e '\.log$$' -e '_views_' | tr '\n' ' ')in $(VIEWS_DIR)"
 
 $(VIEWS_DIR)/$(LAYOUT_DESIGN)_%.lib: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDC) flow/views.tcl flow/settings.tcl flow/constraints.tcl
 	@mkdir -p $(@D)
 	@echo "views: corner $*"
-	VIEW_CORNER=$* $(call run_stage,flow/views.tcl,$(@D)/views_$*.log)
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_stage,flow/views.tcl,$(@D)/views_$*.log)
+
+# Write each mode's constraints as the timer resolved them, with the slack they give
+$(VIEWS_CONSTRAINTS) &: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) \
+        $(addprefix flow/,views_sdc.tcl settings.tcl open.tcl constraints.tcl modes.tcl)
+	@mkdir -p $(VIEWS_DIR)
+	@echo "views: constraints of both modes"
+	VIEWS_DIR=$(VIEWS_DIR) $(call run_stage,flow/views_sdc.tcl,$(VIEWS_DIR)/views_sdc.log)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(LAYOUT_DESIGN).def \

@@ -6,7 +6,11 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
-set out_dir [file join $::env(LAYOUT_BUILD) views]
+if {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne ""} {
+    set out_dir $::env(VIEWS_DIR)
+} else {
+    set out_dir [file join $::env(LAYOUT_BUILD) views]
+}
 file mkdir $out_dir
 
 # Read the technology, cells, macros and the corner's Liberty
@@ -19,6 +23,10 @@ foreach lib [concat [dict get $libraries $corner] $::env(MACRO_LIB)] {
     read_liberty $lib
 }
 read_db [file join $::env(LAYOUT_BUILD) final $design.odb]
+
+# Read the extracted wires ahead of the constraints, which pick their
+# reference register by the clock arrivals on them
+read_spef [file join $::env(LAYOUT_BUILD) final $design.spef]
 
 # Read the functional constraints without the port drivers
 # A driving cell's delay would be counted into every arc of the model, and the
@@ -35,7 +43,7 @@ set mode func
 set constraints_file $view_sdc
 source [file join $flow_dir constraints.tcl]
 
-# Time on the extracted wires
+# Time on the extracted wires, read again because the port loads came after the arrival queries
 read_spef [file join $::env(LAYOUT_BUILD) final $design.spef]
 puts [format "views: setup WNS %.1f ps, hold WNS %.1f ps at %s, with ideal input edges in place of the port drivers" [worst_slack -max] [worst_slack -min] $corner]
 

@@ -42,4 +42,40 @@ slack-report:
 	@mkdir -p $(CHECK_DIR)/slack_report
 	$(call run_stage,scripts/slack_report.tcl,$(CHECK_DIR)/slack_report/slack_report.log)
 
-.PHONY: scan-flush xcheck util-vt slack-report
+# Time the hand-off views alone and read them back into the layout tool
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/$(LAYOUT_DESIGN)_views_check
+
+# Allow 2 ps between the layout tool's timer and plain OpenSTA, whose delays of
+# single stages on the extracted wires differed by up to 0.5 ps
+VIEWS_TOLERANCE ?= 2.0
+
+# Read shift mode without comparing its slack. Plain OpenSTA passes no rising
+# edge through a clock gate whose SE is held at 1, as in shift, and the
+# reference pin of the port delays sits behind one.
+VIEWS_COMPARED ?= func
+VIEWS_TIMING_RUNS = func:ss func:ff shift:ss shift:ff
+views_check_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_COMPARED="$(VIEWS_COMPARED)" \
+                  FINAL_DEF=$(FINAL_DIR)/$(LAYOUT_DESIGN).def
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@echo "views_check: hand-off files in $(VIEWS_DIR), logs in $(VIEWS_CHECK_DIR)"
+	@status=0; \
+	for run in $(VIEWS_TIMING_RUNS); do \
+	    mode=$${run%:*}; corner=$${run#*:}; log=$(VIEWS_CHECK_DIR)/timing_$${mode}_$$corner.log; \
+	    $(views_check_env) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner timeout 1200 sta -no_init -exit scripts/views_timing.tcl > $$log 2>&1; \
+	    code=$$?; grep "^views_check:" $$log; \
+	    if [ $$code -ne 0 ] || ! grep -q -e "PASS within" -e "read cleanly" $$log; then \
+	        echo "views_check: FAIL, timing of $$mode at $$corner ended with exit $$code, see $$log"; status=1; \
+	    fi; \
+	done; \
+	log=$(VIEWS_CHECK_DIR)/readback.log; \
+	$(views_check_env) timeout 600 $(PNR_RUN) scripts/views_readback.tcl > $$log 2>&1; \
+	code=$$?; grep "^views_readback:" $$log; \
+	if [ $$code -ne 0 ] || ! grep -q "^views_readback: PASS" $$log; then \
+	    echo "views_readback: FAIL, readback ended with exit $$code, see $$log"; status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "views_check: FAIL"; exit 1; fi; \
+	echo "views_check: PASS"
+
+.PHONY: scan-flush xcheck util-vt slack-report views-check

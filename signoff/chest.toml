@@ -4,9 +4,11 @@ include = "signoff/chest.limits.toml"
 design = "design.json"
 patience = 2
 
-# Build folder, so that a second layout can be judged with -D build=FOLDER
+# Build folder, so that a second layout can be judged with -D build=FOLDER,
+# and the folder of its hand-off views
 [vars]
 build = "build"
+views = "$build/views"
 
 [files]
 synth = "$build/synth/chest.v"
@@ -134,6 +136,14 @@ build = "rm build/final/chest.odb"
 command = "make slack-report"
 says = "slack_report: FAIL, no database"
 needs = ["build/final/chest.odb", "build/final/chest.spef"]
+
+[[fault]]
+name = "port_delays_dropped"
+build = "python3 tests/faults/port_delays_dropped.py $views/chest_func.sdc"
+command = "make views-check VIEWS_DIR=$views"
+says = "views_check: FAIL"
+needs = ["$views/chest.v", "$views/chest.spef", "$views/chest_func.sdc", "$views/chest_shift.sdc", "$views/chest_views_timing.rpt",
+         "$views/chest.lef", "$views/chest_ss.lib", "$views/chest_ff.lib", "build/final/chest.def"]
 
 # Frozen outline
 [[goal]]

@@ -87,6 +87,7 @@ SIGNOFF PASS signs the block off.
 | `make place` | Floorplan, power grid, scan and placement in `build/floorplan/` and `build/place/` |
 | `make finish` | Clock trees, routing, the ECO stage, fill and the GDS in `build/cts/` to `build/final/` |
 | `make views` | The hand-off views (LEF, Liberty at SS and FF, GDS, netlist, SPEF, SDC) in `build/views/` |
+| `make views-check` | The hand-off views timed alone in OpenSTA against the flow's slack, and read back into the layout tool |
 | `make equiv-placed` | Equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
 | `make scan-flush`, `make xcheck`, `make util-vt`, `make slack-report` | The project's own checks |
