@@ -64,6 +64,8 @@ set residual_inputs [get_ports -quiet -filter "direction == input" {s_resid_*}]
 set estimator_outputs [get_ports -quiet -filter "direction == output" {s_anchor_* s_resid_*}]
 set apb_inputs [get_ports -quiet {paddr* psel penable pwrite pwdata* pstrb* pprot*}]
 set apb_outputs [get_ports -quiet {prdata* pready pslverr}]
+set scan_inputs [get_ports -quiet {scan_in*}]
+set scan_outputs [get_ports -quiet {scan_out*}]
 set groups [list \
     "accumulator loops" [list -from $accumulators -to $accumulators] \
     "detector inputs" [list -from $detector_inputs] \
@@ -72,7 +74,9 @@ set groups [list \
     "residual inputs" [list -from $residual_inputs] \
     "estimator outputs" [list -to $estimator_outputs] \
     "APB inputs" [list -from $apb_inputs] \
-    "APB outputs" [list -to $apb_outputs]]
+    "APB outputs" [list -to $apb_outputs] \
+    "scan inputs" [list -from $scan_inputs] \
+    "scan outputs" [list -to $scan_outputs]]
 set checks {setup ss max setup ff max hold ss min hold ff min}
 
 # Find the worst slack of each group at each corner
