@@ -102,8 +102,9 @@ First review
        leaving about 3 ps before clock OCV.
      - minor
      - Hold buffers at SRAM inputs are expected and allowed for.
-     - Hold at FF in the whole sign-off of run 9, where every hold check
-       was met (least slack +3.2 ps, at the anchor inputs)
+     - Hold at FF in the whole sign-offs of runs 9 and 11, where every hold
+       check was met (least slack +3.2 ps at the anchor inputs in run 9, and
+       +6.8 ps at a scan input in run 11)
 
 Second review
 -------------

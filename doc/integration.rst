@@ -1,11 +1,57 @@
 Tubesnout-CHEST integration notes
 =================================
 
-Tubesnout-CHEST is delivered as a hard macro (GDS, LEF, Liberty at SS and FF,
-the netlist and its SDC). The baseband SoC places four instances, one per
-carrier. Each instance sits between the channel estimator on its west side and
-the MIMO detector on its east side, with APB, clocks, resets and scan on its
-north edge.
+Tubesnout-CHEST is delivered as a hard macro of 276.048 x 230.040 um. The
+baseband SoC places four instances, one per carrier. Each instance sits
+between the channel estimator on its west side and the MIMO detector on its
+east side, with APB, clocks, resets and scan on its north edge. The figures
+below come from release 1.0, whose run record in ``runs/`` names the commit
+and the sign-off run that gave them.
+
+Hand-off views
+--------------
+
+``make views`` writes every view into ``build/views/``. ``make views-check``
+then times the final netlist from the handed-over files alone and reads the
+abstract and both Liberty models back into the layout tools.
+
+======================= ==============================================================
+File                    Contents
+======================= ==============================================================
+``chest.gds``           The full layout, standard cells and SRAMs merged (the SRAMs
+                        of the kit are empty cells in their GDS)
+``chest.lef``           Abstract: outline, 1,040 signal pins on M4 to M7, the supply
+                        pins on M9 and the blockages of M1 to M9
+``chest_ss.lib``        Timing model at SS (0.63 V, 100 C), written with only SS
+                        loaded
+``chest_ff.lib``        Timing model at FF (0.77 V, 0 C), written with only FF loaded
+``chest.v``             Final netlist, without fill, taps and the SRAMs' models
+``chest.spef``          Parasitics extracted from the final layout
+``chest_func.sdc``      Functional constraints, resolved by the timer
+``chest_shift.sdc``     Scan shift constraints, resolved by the timer
+======================= ==============================================================
+
+Each SDC is written after the timer has read the block's own constraints and
+its extracted wires at both corners. It sources nothing, and every port delay
+names the register of the block whose clock arrival lies nearest the mean
+(``-reference_pin``), so the file stands alone with the netlist and SPEF.
+Time the block with one corner loaded per session. With SS and FF in one
+plain OpenSTA session, the FF timing of an earlier layout took the SS pin
+loads and read hold 1.3 ps better than it was. The Liberty models are written from the functional
+constraints without ``set_driving_cell``, so that the integrating level
+supplies its own drivers.
+
+In ``make views-check`` on the release layout, the handed-over files gave the
+flow's worst slack in OpenSTA within 0.4 ps (setup +17.65 ps at SS, hold
++6.49 ps at FF, func mode). The readback placed one instance in a die of its
+own. It found the macro 276.048 x 230.040 um, 1,040 signal pins for 1,040
+netlist ports plus VDD and VSS, and the pins on M4 (548), M5 (79), M6 (364)
+and M7 (49). Every arc that it sampled was faster at FF than at SS, for
+example a clock-to-output of 417.5 ps at SS and 260.0 ps at FF on
+``m_cov_tvalid``. Shift mode is read in that check but its slack is not
+compared, because plain OpenSTA passes no rising edge through the kit's clock
+gate while SE is held at 1. Sign-off times shift mode with a corrected model
+of that cell.
 
 Clocks
 ------
@@ -14,76 +60,106 @@ Clocks
 Pin       Frequency                   Notes
 ========= =========================== ========================================
 ``clk``   1228.8 MHz, 100 MHz in scan Core clock. Drive it from the SoC's
-                                      balanced core clock tree. The block's
-                                      own tree starts at the pin.
-``pclk``  100 MHz                     APB clock, asynchronous to ``clk``.
+                                      balanced core clock tree.
+``pclk``  100 MHz                     APB clock, asynchronous to ``clk``
 ========= =========================== ========================================
 
-The two clocks need no phase relation. All crossings are inside the block.
+The two clocks need no phase relation, and every crossing is inside the
+block. Each tree starts at its pin. The port budgets below count from the
+mean arrival at the block's registers, so balance the SoC's tree to that
+arrival. Sign-off measured these insertion delays, from the pin to the
+registers, on the release layout:
+
+====== ======= ============== ======================== =======================
+Clock  Corner  Mean arrival   Port registers off mean  Registers
+====== ======= ============== ======================== =======================
+clk    SS      308.6 ps       10.7 ps at most          9,730 and 10 SRAMs
+clk    TT      235.7 ps       8.6 ps at most
+clk    FF      195.2 ps       8.1 ps at most
+pclk   SS      77.2 ps        1.0 ps at most           48
+pclk   FF      44.4 ps        0.9 ps at most
+====== ======= ============== ======================== =======================
+
+The SRAM clock pins are clocked 40 to 90 ps ahead of the registers' mean at
+SS, which gives their inputs hold margin.
+
+Port timing
+-----------
+
+The block was closed against these external delays, counted from the mean
+clock arrival at its registers. Drive every input with the strength of a
+BUFx4 cell and load every output with no more than 5 fF.
+
+================================ ========= ============= ============== =========
+Ports                            Clock     Input delay   Output delay   Minimum
+================================ ========= ============= ============== =========
+``s_anchor_*``, ``s_resid_*``    ``clk``   366 ps        366 ps         0
+``m_matrix_*``, ``m_cov_*``      ``clk``   530 ps        530 ps         0
+APB (``p*``), ``presetn``        ``pclk``  4 ns          4 ns           0
+``scan_in``, ``scan_out``        both      0, within one period         0
+``rst_n``                        ``clk``   0, within one period         no hold
+================================ ========= ============= ============== =========
+
+A minimum delay of 0 means that the SoC may change an input no earlier than
+the mean clock arrival at the block's registers, and must capture an output
+no later than that arrival. The least hold slack of each port group at FF
+shows how far the SoC may fall short of that. The table gives the slack
+report of the release layout (``make slack-report``, on the flow's extracted
+wires):
+
+=============================== ================== ================
+Ports                           Hold slack at FF   Setup slack at SS
+=============================== ================== ================
+Anchor inputs (``s_anchor_*``)  +17.1 ps           +30.4 ps
+Residual inputs (``s_resid_*``) +14.5 ps           +25.7 ps
+TREADY outputs to the estimator +70.8 ps           +157.0 ps
+Detector inputs (TREADY)        +13.8 ps           +17.6 ps
+Detector outputs                +25.1 ps           +64.5 ps
+APB inputs                      +13.9 ps           +1,329.1 ps
+APB outputs                     +34.0 ps           +1,329.1 ps
+Scan inputs                     +6.5 ps            +455.7 ps
+Scan outputs                    +25.8 ps           +159.7 ps
+=============================== ================== ================
+
+The block's least hold slack in sign-off, +6.8 ps at FF, is on
+``scan_in[16]`` into the first flop of chain 16, and the least between two of
+the block's registers is +7.9 ps. ``rst_n`` has no hold check, because it is asynchronous
+and reaches only the reset synchronizers. Confirm the margin at your own
+launch registers by timing the block with its views, or flat inside the SoC.
+
+The east outputs leave straight from registers next to the pins, and each
+TREADY input drives only the output stage, because the detector feeds its
+inversion pipeline without a landing register. Keep the wires between the
+block's east pins and the detector short.
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted and released
 asynchronously. Each is synchronized inside the block, and each can be used
-alone:
+alone.
 
-- ``rst_n`` resets the core. The streams go idle, the stored estimates are
-  dropped and the core needs a new start. The APB registers keep their values.
-- ``presetn`` resets the APB registers. The core keeps running with its
-  configuration.
+=========== ============================ ===========================================
+Pin         Hold low for                 What it resets
+=========== ============================ ===========================================
+``rst_n``   40 ns (four ``pclk`` cycles) The core. The streams go idle, the stored
+                                         estimates are dropped and the core needs a
+                                         new start. The APB registers keep their
+                                         values. A pending start is cleared and
+                                         START_LOST is set.
+``presetn`` two ``pclk`` cycles          The APB registers (K, RB_COUNT, PENDING,
+                                         START_LOST). The core keeps running with
+                                         its configuration, and a start in flight
+                                         takes effect whole or not at all.
+=========== ============================ ===========================================
 
-Hold ``rst_n`` low for at least 40 ns and ``presetn`` for at least two
-``pclk`` cycles. A shorter ``rst_n`` pulse can end before the APB side sees it,
-and a start written in that window is then both taken and reported lost. After ``rst_n`` the
-channel estimator can keep streaming: the core discards beats until the next
-beat with TUSER high. Software should wait until STATUS.CORE_READY is 1 and
-then write CTRL.START.
-
-Clock tree
-----------
-
-The block's ``clk`` tree starts at the pin. The port budgets below count from
-the mean arrival at the block's registers, so the SoC must balance its tree to
-that arrival. The layout of commit ``d73b7e8`` gave these figures in the
-flow's own timing on the extracted wires:
-
-====== ======= ================= ========= ===========================
-Clock  Corner  Mean insertion    Skew      Port registers off the mean
-====== ======= ================= ========= ===========================
-clk    SS      307 ps            19.6 ps   within 10.6 ps
-clk    FF      194 ps            23.9 ps   within 8.3 ps
-====== ======= ================= ========= ===========================
-
-``pclk`` has a small tree of its own near the APB registers, 78 ps at SS.
-The SRAM clock pins are clocked 40 to 88 ps ahead of the registers' mean at
-SS, which gives their inputs hold margin.
-
-Port timing
------------
-
-The block is timed against these external budgets, counted from the mean clock
-arrival at the block's registers. Drive every input with the strength of a
-BUFx4 cell and load every output with no more than 5 fF.
-
-================================ ========= ============= ==============
-Ports                            Clock     Input delay   Output delay
-================================ ========= ============= ==============
-``s_anchor_*``, ``s_resid_*``    ``clk``   366 ps        366 ps
-``m_matrix_*``, ``m_cov_*``      ``clk``   530 ps        530 ps
-APB (``p*``)                     ``pclk``  4 ns          4 ns
-All ports in scan shift          both      4 ns          4 ns
-================================ ========= ============= ==============
-
-The minimum input and output delays are 0. The smallest hold slack of the
-block, 3.2 ps at FF in the sign-off of commit ``d73b7e8``'s layout, is at the
-anchor stream's data inputs, so the estimator's outputs must not change
-before the mean clock arrival at the block's registers.
-
-The east outputs leave straight from registers next to the pins, and each
-TREADY input drives only the output stage, because the detector feeds its
-inversion pipeline without a landing register. Keep the wires between the
-block's east pins and the detector short.
+Each domain enters reset on the second rising edge of its clock after the pin
+falls, and leaves it on the fourth or fifth rising edge after the pin rises.
+A shorter ``rst_n`` pulse can end before the APB side sees it, and a start
+written in that window is then both taken and reported lost. After ``rst_n``
+the channel estimator can keep streaming: the core discards beats until the
+next beat with TUSER high. Software should wait until STATUS.CORE_READY is 1
+and then write CTRL.START.
 
 Register programming
 --------------------
@@ -98,27 +174,38 @@ Register programming
 A new start can be written while traffic runs. Each path takes the new values
 at its next slot or symbol boundary, and the stored estimates start again.
 
-Hand-off views
---------------
-
-``make views`` writes the abstract (``chest.lef``), a Liberty model at SS and
-at FF (``chest_ss.lib``, ``chest_ff.lib``), the GDS, the netlist, the
-parasitics and both modes' constraints into ``build/views/``. Each Liberty
-model is written with only its own corner loaded, and without the port
-drivers, so the integrating level supplies its own. The constraints take their
-port budgets from the sign-off command's ``at_mean_arrival`` helper, which they
-source from its installed folder.
-
 Power
 -----
 
-The supply pins are the M9 straps. The static drop limit is 3% per rail at the
-typical corner, for the block alone. It was measured with every M9 strap
-held at the ideal supply, so the SoC's bumps and grid add their own drop. When the SoC grid adds its own drop, the
-total budget must be shared between the levels. Power figures come from the
-sustained workload run of the testbench. The SRAM macros have only a typical
-timing view, and their power is taken as 4 mW for each 256x256 and 1.5 mW for
-each 64x256.
+The block runs on one supply, VDD and VSS, at 0.7 V. Its supply pins are the
+M9 straps, which the SoC's grid must reach from above.
+
+======================= ======= ============== ======== =================================
+Grid                    Layer   Width          Pitch    Notes
+======================= ======= ============== ======== =================================
+Rails                   M1, M2  0.018 um       one row  On every cell row
+Straps, supply pins     M9      0.8 um         10.8 um  Vertical, VDD and VSS alternate
+                                                        5.4 um apart
+Ring                    M8, M9  1.0 um         none     1.0 um apart, 1.0 um off the core
+Macro straps            M8      1.2 um         10.8 um  Horizontal, over the SRAMs only
+======================= ======= ============== ======== =================================
+
+The static drop limit is 3% per rail at the typical corner. Sign-off measured
+it on the release layout at the workload's power (99.4 mW, of which 69.5 mW is
+the SRAMs' stated power), with every M9 strap held at the ideal supply:
+
+====== ============== =============== ==============================
+Rail   Block's drop   Of the 3% limit Left for the SoC's grid
+====== ============== =============== ==============================
+VDD    15.1 mV        2.15%           0.85% (6.0 mV)
+VSS    18.9 mV        2.70%           0.30% (2.1 mV)
+====== ============== =============== ==============================
+
+The SoC's bumps and grid add their own drop on top of the block's, so the
+3% must be shared between the levels, and on VSS little of it is left. The
+SRAMs have only a typical timing view, and their power is taken as 4 mW for
+each 256x256 and 1.5 mW for each 64x256, so the power and drop figures are
+estimates.
 
 Scan
 ----
@@ -135,8 +222,19 @@ Port                    Use
 ``scan_out[16]``
 ======================= ==========================================================
 
-Shift runs at 100 MHz on both clocks. Chains never mix clock domains, so no
-lockup latch is needed. The chain scan flops of ASAP7 have only an inverted
-output, so a chain inverts data at every stage: a pattern comes out inverted
-once for every flop of the chain. In functional mode tie ``scan_en`` and
-``scan_mode`` to 0.
+======== ======= ======= =========================
+Chains   Clock   Flops   Output
+======== ======= ======= =========================
+0 to 15  clk     608     In phase with the input
+16       pclk    44      In phase with the input
+======== ======= ======= =========================
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at
+100 MHz, 608 cycles to load or unload every chain. To capture, set
+``scan_en`` to 0 with ``scan_mode`` still 1, and pulse the clock of the
+domain under test once. Chains never mix clock domains, so no lockup latch is
+needed. The chain flops of ASAP7 have only an inverted output, so data is
+inverted at every stage, and since every chain has an even length a pattern
+leaves in phase. In functional mode tie ``scan_en`` and ``scan_mode`` to 0.
+The project's scan flush (``make scan-flush``) shifted a pattern through all
+17 chains of the release netlist in simulation.

@@ -23,6 +23,8 @@ Run What changed                              Stage     Setup WNS  Setup TNS  Ho
 8   Clock trees, routing, ECO, fill, GDS      GDS       +9.2 ps    0          +5.7 ps    0        0     6,254
 9   Macro supply stacks of four columns       GDS       +15.8 ps   0          +5.5 ps    1        0     6,254
 10  Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
+11  Constraints read after the parasitics     GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+12  Hold margin at the west inputs, not kept  GDS       +12.1 ps   0          +3.6 ps    1        0     6,254
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -31,8 +33,11 @@ Records:
 - ``02_placement_timing.rst``: placement timing and the four RTL cuts
 - ``03_first_signoff.rst``: layout to GDS, the whole sign-off of runs 8 and 9,
   the larger hold margin of run 10, and a test of the ECO stage
+- ``04_input_hold.rst``: the hold margin at the estimator inputs, the
+  constraints read after the parasitics (run 11, signed off), the west-only
+  margin of run 12, and the ECO stage's branch on each layout
 
-``signoff.csv`` holds the main figures of the last whole sign-off (run 9). It
+``signoff.csv`` holds the main figures of the whole sign-off of run 11. It
 is written by ``signoff run signoff/chest.toml --record``, and each later
 sign-off compares its figures with it. ``layout.png`` is the final layout of
-run 9, drawn by ``flow/image.py``.
+run 11, drawn by ``flow/image.py``.
