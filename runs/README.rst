@@ -25,6 +25,7 @@ Run What changed                              Stage     Setup WNS  Setup TNS  Ho
 10  Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
 11  Constraints read after the parasitics     GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
 12  Hold margin at the west inputs, not kept  GDS       +12.1 ps   0          +3.6 ps    1        0     6,254
+13  Release 1.0, from a clean clone          GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -36,6 +37,8 @@ Records:
 - ``04_input_hold.rst``: the hold margin at the estimator inputs, the
   constraints read after the parasitics (run 11, signed off), the west-only
   margin of run 12, and the ECO stage's branch on each layout
+- ``05_release.rst``: the release run (run 13), its sign-off and release
+  verdicts, the worst-slack report of the final database and the own checks
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 11. It
 is written by ``signoff run signoff/chest.toml --record``, and each later

@@ -10,57 +10,82 @@ precoding group, for the MIMO detector. It is closed as one flat ASAP7 macro,
 
 ![Routed layout](runs/layout.png)
 
-## Targets and results
+## Release 1.0
 
-All figures come from the whole sign-off (`signoff run signoff/chest.toml`)
-of the layout built from commit `d73b7e8`, run with the configuration of
-commit `b17220c`, which gave **SIGNOFF PASS**, and from the project's own
-checks on the same layout. The run record is
-[runs/03_first_signoff.rst](runs/03_first_signoff.rst). `make signoff` from a
-clean checkout of commit `8a604a1` rebuilt the same layout, with the same
-timing and cell count, and gave SIGNOFF PASS again, with the recorded figures
-and the frozen outline met; its lock check found no locked copy to compare
-with in that checkout.
+Release 1.0 is commit `92f3874`. `make signoff` from a clean clone of that
+commit, with the locked limits present for the lock check, rebuilt the block
+from the RTL to GDS and the hand-off views, gave **SIGNOFF PASS** at level
+`chest` in both modes, and every own check passed. `signoff run
+signoff/chest.toml --release` on the same build gave SIGNOFF PASS as well, with the release bars applied and nothing open. The run
+record is [runs/05_release.rst](runs/05_release.rst), and the layout above
+is that build's.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup slack +19.2 ps at SS | met |
-| Hold | at SS and FF, 10 ps uncertainty | +3.2 ps at FF, +17.1 ps at SS | met |
-| Scan shift | 100 MHz on both clocks | setup +1,087 ps, hold +3.2 ps | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | all port paths met in both modes | met |
-| Port registers | within 30 ps of the mean clock arrival | 12.2 ps at SS, 9.2 ps at FF | met |
+| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup slack +18.9 ps at SS | met |
+| Hold | at SS and FF, 10 ps uncertainty | +6.8 ps at FF (`scan_in[16]`), +13.5 ps at SS | met |
+| Scan shift | 100 MHz on both clocks | setup +1,081.7 ps, hold +6.8 ps | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least hold at FF by port group in the integration notes | met |
+| Port registers | within 30 ps of the mean clock arrival | 10.7 ps at SS, 8.1 ps at FF | met |
 | Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | met |
 | Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | met |
-| Outline | 1.2 aspect, 54% starting utilization | 276.048 x 230.040 um, aspect 1.2000, 53.6% at the start (the macro column sets the height) | met |
-| Cells | about 49,000 planned | 39,875 synthesized at C = 6 (buffers and ties aside), 54,392 after layout; no C from 3 to 6 comes near | corrected to the measured size |
-| SLVT share | at most 35% of cells | 12.7% | met |
+| Outline | 1.2 aspect, 54% starting utilization, frozen die of 63,500 to 63,504 um2 | 276.048 x 230.040 um (63,502.1 um2), aspect 1.2000, 53.6% at the start | met |
+| Cells | about 49,000 planned | 39,875 synthesized at C = 6 (buffers and ties aside), 54,497 after layout | corrected to the measured size |
+| SLVT share | at most 35% of cells | 13.7% | met |
 | Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
-| Static drop | at most 3% per rail | VDD 1.65%, VSS 2.35% (ideal supplies at the M9 straps) | met |
-| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.202 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows, and on three more draws of 135 | met |
+| Static drop | at most 3% per rail | VDD 2.15%, VSS 2.70% (ideal supplies at the M9 straps) | met, estimate |
+| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.231 ns of 0.32 ns | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows | met, sampled |
 | LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
 | Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | met |
-| Power | none stated | 99.2 mW on the workload at TT, 69.5 mW of it in the SRAMs | estimate |
+| Completion test | back-to-back accumulator updates at full rate | bench run `accumulate`: no fill gap, groups 144 cycles apart | met |
+| Power | none stated | 99.4 mW on the workload at TT, 69.5 mW of it in the SRAMs | estimate |
 
-The SRAM macros have only a typical timing view, derated by 10%, and their
-power is taken as stated in the specification, so every figure that rests on
-them is an estimate. The kit has no antenna rules, so the antenna check does
-not apply. No item is open, so the project has no `signoff/pending` list.
+What is closed: every target above, in the frozen outline, at sign-off and
+in the project's own checks (the scan flush through all 17 chains, the
+four-state check of the control outputs, utilization 57.5% with the SLVT
+share, the floorplan check, the slack report and the hand-off views check).
+Each own check failed once on a planted fault in sign-off's faults check.
+No item is open, so the project has no `signoff/pending` list.
 
-The project's own checks passed on the same layout: the scan flush through
-all 17 chains, the four-state check of the control outputs after reset,
-utilization (57.4%) and SLVT share, the floorplan check, and the slack report
-on the accumulator loops (+69.4 ps setup at SS, +10.5 ps hold at FF) and the
-detector ports (+16.3 ps and +14.0 ps). Sign-off's clocks check measures the
-port registers' skew against the mean clock arrival, so the project has no
-script of its own for it. Each own check failed once on a planted fault in
-sign-off's faults check.
+Which figures are estimates or samples:
+
+- The SRAM macros have only a typical timing view, derated by 10%, and
+  their power is taken as stated in the specification, so every timing path
+  through them, the power and the static drop are estimates.
+- The static drop was measured with every M9 strap held at the ideal supply.
+  VSS takes 2.70% of its 3%, so little is left for the SoC's grid.
+- The DRC deck runs on a sample of 135 of the 672 windows in each run.
+- Sign-off's RTL check rests 707 of 32,426 compare points on 20,000 random
+  cycles, not on a proof.
+- One control mutant survives (`rtl/cov_engine.v:202`, `|stage_valid`). It is
+  redundant by a reading of the RTL, not by proof.
+- The ECO stage's repair branch has run only on a copy timed against a
+  tightened clock, because no real layout needed a repair.
+- Shift mode is not compared in the hand-off views check, because plain
+  OpenSTA passes no rising edge through the kit's clock gate with SE held
+  at 1.
 
 The RTL is frozen at commit `36e6766`, the last commit that changed `rtl/`.
-The frozen outline is the die of 276.048 x 230.040 um (63,502.1 um2), stated in
-the plan's section Frozen outline, and the sign-off configuration holds the
-die's width and height to it. After the freeze, an RTL change needs a reason
-from a report, a review or a failing test.
+The frozen outline is stated in the plan's section Frozen outline, and the
+sign-off configuration and the locked limits hold the die's width, height
+and area to it. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
+
+## Hand-off views
+
+`make views` writes the views into `build/views/`, and `make views-check`
+times them alone and reads them back. [doc/integration.rst](doc/integration.rst)
+gives what each holds and what the SoC needs to place four instances.
+
+| File | Contents |
+|---|---|
+| `chest.gds` | The merged layout |
+| `chest.lef` | The abstract, supply pins on M9 |
+| `chest_ss.lib`, `chest_ff.lib` | Timing models at SS and FF |
+| `chest.v` | The final netlist |
+| `chest.spef` | Its extracted parasitics |
+| `chest_func.sdc`, `chest_shift.sdc` | Each mode's constraints, resolved by the timer, standing alone |
 
 ## Documents
 
@@ -70,7 +95,7 @@ from a report, a review or a failing test.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and behaviour, enough to verify from |
 | [doc/integration.rst](doc/integration.rst) | Clocks, resets, port timing, power and scan for the SoC |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings, their fixes and the runs that cover them |
-| [runs/](runs/) | The run table and a record of each run that decided something |
+| [runs/](runs/) | The run table and a record of each run that decided something, the worst-slack report of the release among them |
 | [tools/README.rst](tools/README.rst) | The tools that run each step, and their versions |
 
 ## Building
