@@ -18,7 +18,9 @@ from the RTL to GDS and the hand-off views, gave **SIGNOFF PASS** at level
 `chest` in both modes, and every own check passed. `signoff run
 signoff/chest.toml --release` on the same build gave SIGNOFF PASS as well, with the release bars applied and nothing open. The run
 record is [runs/05_release.rst](runs/05_release.rst), and the layout above
-is that build's.
+is that build's. The same record holds the worst-slack report of the final
+routed database (`make slack-report`, on its extracted parasitics), by port
+group and for the accumulator loops, at SS and FF.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
