@@ -25,7 +25,7 @@ Run What changed                              Stage     Setup WNS  Setup TNS  Ho
 10  Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
 11  Constraints read after the parasitics     GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
 12  Hold margin at the west inputs, not kept  GDS       +12.1 ps   0          +3.6 ps    1        0     6,254
-13  Release 1.0, from a clean clone          GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+13  Release 1.0, from a clean clone           GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
 === ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
