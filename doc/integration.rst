@@ -25,7 +25,8 @@ File                    Contents
 ``chest_ss.lib``        Timing model at SS (0.63 V, 100 C), written with only SS
                         loaded
 ``chest_ff.lib``        Timing model at FF (0.77 V, 0 C), written with only FF loaded
-``chest.v``             Final netlist, without fill, taps and the SRAMs' models
+``chest.v``             Final netlist, without fill and tap cells. The SRAMs are
+                        instances of the kit's macros.
 ``chest.spef``          Parasitics extracted from the final layout
 ``chest_func.sdc``      Functional constraints, resolved by the timer
 ``chest_shift.sdc``     Scan shift constraints, resolved by the timer
