@@ -288,4 +288,5 @@ raised to the height that the west column of macros needs, which leaves a
 starting utilization of 53.6% (the synthesized cells and the macros over the
 core). Scan, the clock trees and timing repair brought it to 57.5% in the
 routed layout. The sign-off configuration holds the die's width and height
-to these values.
+to these values, and the specification's limits hold its area to 63,500 to
+63,504 um2.
