@@ -87,10 +87,29 @@ All passed on the same build:
    views_readback: PASS
    views_check: PASS
 
+More DRC windows
+----------------
+
+The DRC deck runs on a sample of 135 of the 672 windows. Three more draws
+(``signoff run signoff/chest.toml --only drc --seed N`` for N = 2, 3 and 4)
+ran on the same layout, built in the working folder from the same commits,
+with a DEF and netlist identical byte for byte to the release build's. Each
+passed with no judged marker:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 878 s      (seed 2)
+   PASS  drc          3 of 3 items passed, 1023 s     (seed 3)
+   PASS  drc          3 of 3 items passed, 934 s      (seed 4)
+
+The draws may overlap, so the four runs covered at most 540 of the 672
+windows.
+
 What was not checked
 --------------------
 
-- The DRC deck ran on 135 of the 672 windows.
+- The DRC deck ran on 135 of the 672 windows in each of four draws, at most
+  540 windows in all.
 - Sign-off's RTL check rests 707 of 32,426 compare points on 20,000 random
   cycles.
 - The SRAMs have only a typical timing view, and their power is the stated

@@ -37,7 +37,7 @@ group and for the accumulator loops, at SS and FF.
 | Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
 | Static drop | at most 3% per rail | VDD 2.15%, VSS 2.70% (ideal supplies at the M9 straps) | met, estimate |
 | Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.231 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows | met, sampled |
+| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows, and on three more draws of 135 | met, sampled |
 | LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
 | Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | met |
 | Completion test | back-to-back accumulator updates at full rate | bench run `accumulate`: no fill gap, groups 144 cycles apart | met |
@@ -57,7 +57,8 @@ Which figures are estimates or samples:
   through them, the power and the static drop are estimates.
 - The static drop was measured with every M9 strap held at the ideal supply.
   VSS takes 2.70% of its 3%, so little is left for the SoC's grid.
-- The DRC deck runs on a sample of 135 of the 672 windows in each run.
+- The DRC deck runs on a sample of 135 of the 672 windows in each run. Four
+  draws on the release layout, which may overlap, covered at most 540.
 - Sign-off's RTL check rests 707 of 32,426 compare points on 20,000 random
   cycles, not on a proof.
 - One control mutant survives (`rtl/cov_engine.v:202`, `|stage_valid`). It is
