@@ -1,6 +1,22 @@
 # Layout stages
 
-LAYOUT_BUILD ?= build
+# Outline: wide (release 1.0) or compact (the derivative). Each has its setup
+# file under flow/outlines, its build folder and its sign-off configuration.
+# A build folder given on the command line overrides the outline's.
+# Trial arrangements of the compact outline have setup files of their own,
+# build in build/NAME and are judged against the compact outline's limits.
+OUTLINE ?= wide
+OUTLINES = $(basename $(notdir $(wildcard flow/outlines/*.tcl)))
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE is $(OUTLINE), not one of $(OUTLINES))
+endif
+OUTLINE_CONFIG = $(if $(filter wide,$(OUTLINE)),signoff/chest.toml,signoff/chest_compact.toml)
+OUTLINE_LIMITS = $(if $(filter wide,$(OUTLINE)),signoff/chest.limits.toml,signoff/chest_compact.limits.toml)
+LAYOUT_OUTLINE = $(OUTLINE)
+ifneq ($(origin LAYOUT_BUILD),command line)
+LAYOUT_BUILD := $(if $(filter wide,$(OUTLINE)),build,build/$(OUTLINE))
+endif
+OUTLINE_SETUP = flow/outlines/$(OUTLINE).tcl
 LAYOUT_NETLIST ?= build/synth/chest.v
 LAYOUT_SDC ?= constraints/chest_func.sdc
 LAYOUT_SHIFT_SDC ?= constraints/chest_shift.sdc
@@ -14,7 +30,7 @@ KIT_LYT ?= $(KIT_DIR)/KLayout/asap7.lyt
 KIT_RCX ?= $(KIT_DIR)/rcx_patterns.rules
 MACRO_GDS ?= $(wildcard $(foreach name,$(MACRO_NAMES),$(KIT_DIR)/gds/$(name).gds))
 
-export LAYOUT_BUILD LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
+export LAYOUT_BUILD LAYOUT_OUTLINE LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC
 export TECH_LEF CELL_LEF MACRO_LEF LIB_SS LIB_FF MACRO_LIB KIT_TRACKS KIT_RC KIT_RCX
 
 FLOORPLAN_DIR = $(LAYOUT_BUILD)/floorplan
@@ -24,9 +40,9 @@ ROUTE_DIR = $(LAYOUT_BUILD)/route
 ECO_DIR = $(LAYOUT_BUILD)/eco
 FINAL_DIR = $(LAYOUT_BUILD)/final
 VIEWS_DIR ?= $(LAYOUT_BUILD)/views
-FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl)
-TIMED_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl modes.tcl clocks.tcl timing.tcl area.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(OUTLINE_SETUP)
+PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl) $(OUTLINE_SETUP)
+TIMED_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl modes.tcl clocks.tcl timing.tcl area.tcl) $(OUTLINE_SETUP)
 LAYOUT_SDCS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 
 # Run one stage script and keep its log
@@ -47,7 +63,7 @@ $(PLACE_DIR)/$(LAYOUT_DESIGN).odb: $(FLOORPLAN_DIR)/$(LAYOUT_DESIGN).odb $(LAYOU
 	@echo "place: $<"
 	$(call run_stage,flow/place.tcl,$(@D)/place.log)
 
-$(PLACE_DIR)/timing_shift.rpt: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SHIFT_SDC) $(addprefix flow/,settings.tcl open.tcl shift.tcl constraints.tcl reports.tcl)
+$(PLACE_DIR)/timing_shift.rpt: $(PLACE_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SHIFT_SDC) $(addprefix flow/,settings.tcl open.tcl shift.tcl constraints.tcl reports.tcl) $(OUTLINE_SETUP)
 	@echo "place: timing in shift mode"
 	$(call run_stage,flow/shift.tcl,$(@D)/shift.log)
 
@@ -105,21 +121,21 @@ views: $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ss.lib $(VIEWS_DIR)/$(LAYOUT_DESIGN)_ff.lib
 	cp $(FINAL_DIR)/$(LAYOUT_DESIGN).gds $(FINAL_DIR)/$(LAYOUT_DESIGN).v $(FINAL_DIR)/$(LAYOUT_DESIGN).spef $(VIEWS_DIR)/
 	@echo "views: $$(ls $(VIEWS_DIR) | grep -v -e '\.log$$' -e '_views_' | tr '\n' ' ')in $(VIEWS_DIR)"
 
-$(VIEWS_DIR)/$(LAYOUT_DESIGN)_%.lib: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDC) flow/views.tcl flow/settings.tcl flow/constraints.tcl
+$(VIEWS_DIR)/$(LAYOUT_DESIGN)_%.lib: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDC) flow/views.tcl flow/settings.tcl flow/constraints.tcl $(OUTLINE_SETUP)
 	@mkdir -p $(@D)
 	@echo "views: corner $*"
 	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS_DIR) $(call run_stage,flow/views.tcl,$(@D)/views_$*.log)
 
 # Write each mode's constraints as the timer resolved them, with the slack they give
 $(VIEWS_CONSTRAINTS) &: $(FINAL_DIR)/$(LAYOUT_DESIGN).odb $(LAYOUT_SDCS) \
-        $(addprefix flow/,views_sdc.tcl settings.tcl open.tcl constraints.tcl modes.tcl)
+        $(addprefix flow/,views_sdc.tcl settings.tcl open.tcl constraints.tcl modes.tcl) $(OUTLINE_SETUP)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: constraints of both modes"
 	VIEWS_DIR=$(VIEWS_DIR) $(call run_stage,flow/views_sdc.tcl,$(VIEWS_DIR)/views_sdc.log)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(PLACE_DIR)/$(LAYOUT_DESIGN).def \
-	    --settings flow/settings.tcl --limits signoff/chest.limits.toml \
+	    --settings flow/settings.tcl $(OUTLINE_SETUP) --limits $(OUTLINE_LIMITS) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 .PHONY: floorplan place cts global-route route eco finish views check-floorplan

@@ -11,11 +11,12 @@ proc grid_snap {value origin step direction} {
     return [format %.3f [expr {$origin + $steps * $step}]]
 }
 
-# Place facing pairs from x at y, pins inward, and return the row's end and channels
-proc place_pairs {paths x y} {
-    global macros macro_channel macro_pair_gap core_x0 site_width dbu
+# Place facing pairs from x at y, pins inward, with the given channel widths,
+# and return the row's end and channels
+proc place_pairs {paths widths x y} {
+    global macros macro_pair_gap core_x0 site_width dbu
     set channels {}
-    foreach {left right} $paths {
+    foreach {left right} $paths macro_channel $widths {
         set left_inst [dict get $macros $left]
         set right_inst [dict get $macros $right]
         set width [expr {[[$left_inst getMaster] getWidth] / double($dbu)}]
@@ -40,9 +41,10 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 
-# Place the anchor row against the north edge, from the west end
+# Place the anchor row against the north edge
+set north_x [grid_snap [expr {$core_x0 + [dict get $macro_offsets north]}] $core_x0 $site_width up]
 set north_y [grid_snap [expr {$core_y1 - $tall_height}] $core_y0 $macro_step_y down]
-lassign [place_pairs $macro_north $core_x0 $north_y] north_end north_channels
+lassign [place_pairs $macro_north [dict get $macro_channels north] $north_x $north_y] north_end north_channels
 set north_width [expr {$north_end + $macro_halo - $core_x0}]
 puts [format "macros: north row %.2f um of %.2f um, halo included" $north_width $core_width]
 if {$north_width > $core_width} {
@@ -50,16 +52,16 @@ if {$north_width > $core_width} {
 }
 
 # Place the smoother row against the south edge, leaving the east strip
-set south_x [grid_snap [expr {$core_x0 + $macro_south_offset}] $core_x0 $site_width up]
-lassign [place_pairs $macro_south $south_x $core_y0] south_end south_channels
-set east_strip [expr {$core_x1 - $south_end - $macro_halo}]
-puts [format "macros: south row from %.2f um to %.2f um, east strip %.2f um" \
+set south_x [grid_snap [expr {$core_x0 + [dict get $macro_offsets south]}] $core_x0 $site_width up]
+lassign [place_pairs $macro_south [dict get $macro_channels south] $south_x $core_y0] south_end south_channels
+set east_strip [expr {$core_x1 - max($south_end, $north_end) - $macro_halo}]
+puts [format "macros: south row from %.2f um to %.2f um, east strip %.2f um beside both rows" \
     [expr {$south_x - $core_x0}] [expr {$south_end - $core_x0}] $east_strip]
 if {$east_strip < $macro_east_strip} {
     error [format "macros: the south row leaves %.2f um in the east, under %.2f um" $east_strip $macro_east_strip]
 }
 
-# Place the residual pair in the middle band at the west end
+# Place the residual pair in the middle band
 set band_y0 [expr {$core_y0 + $tall_height + $macro_halo}]
 set band_y1 [expr {$north_y - $macro_halo}]
 set middle_y [grid_snap [expr {($band_y0 + $band_y1 - $short_height) / 2.0}] $core_y0 $macro_step_y down]
@@ -71,7 +73,12 @@ puts [format "macros: middle band %.2f um for %.2f um of macro, halos included" 
 if {$middle_y + $short_height > $band_y1} {
     error "macros: the residual pair does not fit the middle band"
 }
-lassign [place_pairs $macro_middle $core_x0 $middle_y] middle_end middle_channels
+set middle_x [grid_snap [expr {$core_x0 + [dict get $macro_offsets middle]}] $core_x0 $site_width up]
+lassign [place_pairs $macro_middle [dict get $macro_channels middle] $middle_x $middle_y] middle_end middle_channels
+puts [format "macros: middle row from %.2f um to %.2f um" [expr {$middle_x - $core_x0}] [expr {$middle_end - $core_x0}]]
+if {$middle_end + $macro_halo > $core_x1} {
+    error "macros: the residual pair does not fit the middle band's length"
+}
 
 # Fix the macros
 foreach path $macro_paths {

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir outlines $::env(LAYOUT_OUTLINE).tcl]
 set_thread_count $thread_count
 
 # Read the technology, cells and macros

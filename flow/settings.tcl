@@ -4,20 +4,18 @@ set design chest
 set thread_count 6
 
 # Floorplan
-set floorplan_utilization 0.54
-set floorplan_aspect 1.2
+# The outline's figures (core and die, macro rows, channels, east strip, pin
+# spans, grid pitches and the floorplan check's bands) are in one setup file
+# per outline under flow/outlines, which the stages read after this file.
 # Leave room in the margin for the supply ring outside the rows
 set floorplan_margin 4.32
 set floorplan_site asap7sc7p5t
 
 # Macros
 set macro_halo 2.16
-set macro_channel 20.0
 set macro_pair_gap 4.32
-set macro_south_offset 55.0
 # Step macros by 8 rows, which keeps their pins on the M4 tracks too
 set macro_step_y 2.16
-set macro_east_strip 25.0
 set macro_mouth_depth 4.32
 set macro_north {u_anchor.u_a0.u_macro u_anchor.u_a1.u_macro u_anchor.u_a2.u_macro u_anchor.u_a3.u_macro}
 set macro_south {u_cov.u_smoother.u_s0.u_macro u_cov.u_smoother.u_s1.u_macro u_cov.u_smoother.u_s2.u_macro u_cov.u_smoother.u_s3.u_macro}
@@ -25,16 +23,6 @@ set macro_middle {u_cov.u_resid.u_r0.u_macro u_cov.u_resid.u_r1.u_macro}
 set macro_masters {fakeram7_256x256 fakeram7_64x256}
 
 # Pins
-# Each group is an edge, a span along it as fractions of the edge, and port
-# patterns. A port goes to the first group that matches it.
-set pin_groups {
-    {left 0.5 1.0 {s_anchor_*}}
-    {left 0.0 0.5 {s_resid_*}}
-    {right 0.5 1.0 {m_matrix_*}}
-    {right 0.0 0.5 {m_cov_*}}
-    {top 0.70 0.97 {clk pclk rst_n presetn scan_*}}
-    {top 0.30 0.68 {p*}}
-}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
@@ -45,12 +33,9 @@ set pdn_rail_layers {M1 M2}
 set pdn_rail_width 0.018
 # The kit wants 1.0 um between M8 or M9 wires of 1.0 um that run side by side for 1.8 um or more
 set pdn_ring {width 1.0 spacing 1.0 offset 1.0}
-set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
-set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
-set pdn_stack_columns 2
 # The kit allows M5 and M7 no wider than 0.64 um across their direction, and
-# a stack of seven cuts onto a macro pin came to 0.716 um
-set pdn_macro_stack_columns 4
+# a stack of seven cuts onto a macro pin came to 0.716 um, so macro stacks
+# stay at four columns at most in every outline
 set pdn_macro_halo 1.08
 set pdn_pin_layer M9
 set pdn_cut_pitch 0.114
@@ -150,7 +135,3 @@ set final_netlist_skip {TAPCELL* FILLER*}
 
 # Layout picture
 set image_width 900
-
-# Floorplan check
-# Scan flops and repair buffers add to the cells, so the band reaches above the start.
-set check_utilization_band {-0.02 0.08}

@@ -4,6 +4,7 @@
 # the slow clock-to-output, which would hide hold misses at the next level.
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
+source [file join $flow_dir outlines $::env(LAYOUT_OUTLINE).tcl]
 set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
 if {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne ""} {

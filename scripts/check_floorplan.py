@@ -224,7 +224,10 @@ def read_def(path):
 
 class Floorplan:
     def __init__(self, args):
-        self.settings = read_settings(args.settings)
+        # The general settings, then the outline's setup, which may override them
+        self.settings = {}
+        for path in args.settings:
+            self.settings.update(read_settings(path))
         with open(args.limits, "rb") as handle:
             self.limits = tomllib.load(handle)
         self.lef, self.layers = read_lefs(args.lef)
@@ -287,20 +290,23 @@ class Floorplan:
                     % (100 * utilization, cells, macros, core, taps, 100 * low, 100 * high))
 
     def check_aspect(self):
-        # Hold the die to the aspect ratio goal of the limits
+        # Hold the die to the outline's aspect band, and to the limits' aspect
+        # goal where they have one
+        low, high = (float(value) for value in tcl_words(self.settings["check_aspect_band"]))
         goal = next((goal for goal in self.limits.get("goal", []) if goal.get("figure") == "die_aspect"), None)
-        if goal is None:
-            raise CheckError("the limits have no die_aspect goal")
+        if goal is not None:
+            low, high = max(low, goal["min"]), min(high, goal["max"])
         die = self.design["die"]
         aspect = (die[2] - die[0]) / (die[3] - die[1])
-        self.report("aspect", goal["min"] <= aspect <= goal["max"],
-                    "die %.3f x %.3f um, width over height %.4f, goal %.2f to %.2f"
-                    % ((die[2] - die[0]) / self.dbu, (die[3] - die[1]) / self.dbu, aspect, goal["min"], goal["max"]))
+        self.report("aspect", low <= aspect <= high,
+                    "die %.3f x %.3f um, width over height %.4f, band %.2f to %.2f%s"
+                    % ((die[2] - die[0]) / self.dbu, (die[3] - die[1]) / self.dbu, aspect, low, high,
+                       " (outline and limits)" if goal is not None else " (outline)"))
 
     def check_macros(self):
         # Check halos, rows, orientations and the facing pairs
         halo = self.um("macro_halo")
-        channel = self.um("macro_channel")
+        channels = dict(zip(*[iter(tcl_words(self.settings["macro_channels"]))] * 2))
         placed = {unescape(name).replace("/", "."): name for name in self.macros()}
         rows = {row: tcl_words(self.settings["macro_" + row]) for row in ("north", "south", "middle")}
         listed = [path for paths in rows.values() for path in paths]
@@ -323,17 +329,22 @@ class Floorplan:
         self.report("macro core", not outside, "every macro inside the core" if not outside else "outside: " + ", ".join(outside))
 
         faults = []
+        widths = []
         for row, paths in rows.items():
-            for left, right in zip(paths[0::2], paths[1::2]):
+            row_channels = [round(float(width) * self.dbu) for width in tcl_words(channels[row])]
+            if len(row_channels) != len(paths) // 2:
+                raise CheckError("the %s row has %d pairs and %d channels" % (row, len(paths) // 2, len(row_channels)))
+            for (left, right), channel in zip(zip(paths[0::2], paths[1::2]), row_channels):
                 left_box, right_box = self.box(placed[left]), self.box(placed[right])
                 orients = (self.design["components"][placed[left]]["orient"], self.design["components"][placed[right]]["orient"])
                 gap = right_box[0] - left_box[2]
                 if orients != ("FN", "N"):
                     faults.append("%s pair %s|%s is %s|%s, not FN|N" % (row, left, right, *orients))
                 if not (channel <= gap <= channel + 2 * self.site) or left_box[1] != right_box[1]:
-                    faults.append("%s pair %s|%s channel %.2f um" % (row, left, right, gap / self.dbu))
+                    faults.append("%s pair %s|%s channel %.2f um, not %.2f" % (row, left, right, gap / self.dbu, channel / self.dbu))
+                widths.append("%.2f" % (gap / self.dbu))
         self.report("facing pairs", not faults,
-                    "each pair MY|R0 with its pins in a %.2f um channel" % (channel / self.dbu) if not faults else "; ".join(faults))
+                    "each pair MY|R0 with its pins in its channel (%s um)" % ", ".join(widths) if not faults else "; ".join(faults))
 
         faults = []
         widths = []
@@ -344,8 +355,8 @@ class Floorplan:
             widths.append("%s %.2f um from %.2f um" % (row, width / self.dbu, (start - core[0]) / self.dbu))
             if start < core[0] or end + halo > core[2]:
                 faults.append("%s row does not fit" % row)
-        south_end = max(self.box(placed[path])[2] for path in rows["south"])
-        strip = core[2] - south_end - halo
+        row_end = max(self.box(placed[path])[2] for path in rows["south"] + rows["north"])
+        strip = core[2] - row_end - halo
         if strip < self.um("macro_east_strip"):
             faults.append("east strip %.2f um" % (strip / self.dbu))
         self.report("row widths", not faults,
@@ -557,14 +568,15 @@ class Floorplan:
 def main():
     parser = argparse.ArgumentParser(description="Checks a placed DEF against the layout settings.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="the layout settings, then the outline's setup")
     parser.add_argument("--limits", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
     print("check_floorplan: reading %s" % args.def_path)
     try:
-        for path in [args.def_path, args.settings, args.limits] + args.lef:
+        for path in [args.def_path, args.limits] + args.settings + args.lef:
             if not os.path.isfile(path):
                 raise CheckError("missing file %s" % path)
         floorplan = Floorplan(args)

@@ -2,18 +2,18 @@
 
 include tools/checks_tools.mk
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= $(LAYOUT_BUILD)/checks
 CHECK_THREADS ?= 3
 CELL_MODEL_DIR ?= $(KIT_DIR)/verilog/stdcell
 SRAM_MODELS = sim/fakeram7_256x256.v sim/fakeram7_64x256.v
 
 # Check the final layout once it exists, and the placed one until then
-checked_layout = $(firstword $(wildcard build/final/$(1)) build/place/$(1))
+checked_layout = $(firstword $(wildcard $(LAYOUT_BUILD)/final/$(1)) $(LAYOUT_BUILD)/place/$(1))
 SCAN_NETLIST ?= $(call checked_layout,chest.v)
 XCHECK_NETLIST ?= $(call checked_layout,chest.v)
 UTIL_DEF ?= $(call checked_layout,chest.def)
-SLACK_DB ?= build/final/chest.odb
-SLACK_SPEF ?= build/final/chest.spef
+SLACK_DB ?= $(LAYOUT_BUILD)/final/chest.odb
+SLACK_SPEF ?= $(LAYOUT_BUILD)/final/chest.spef
 
 export CHECK_THREADS SLACK_DB SLACK_SPEF
 

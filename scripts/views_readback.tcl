@@ -1,6 +1,7 @@
 # Hand-off view readback
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+source [file join [file dirname [file normalize [info script]]] .. flow outlines $::env(LAYOUT_OUTLINE).tcl]
 set views_dir $::env(VIEWS_DIR)
 set work_dir [file join $views_dir ${design}_views_check]
 set west_input s_anchor_tvalid
