@@ -32,6 +32,8 @@ help:
 	@echo "make kit-check      check that the ASAP7 platform files are present"
 	@echo "make ci             run the checks of every landing"
 	@echo "make signoff        rebuild to GDS and the hand-off views, then run the whole sign-off and the own checks"
+	@echo "make signoff-compact the same for the compact outline, from the same synthesis"
+	@echo "OUTLINE=compact     builds the compact outline's layout in build/compact (default: wide, in build)"
 	@echo "Layout stages come from flow/flow.mk."
 
 synth: kit-check
@@ -52,18 +54,25 @@ ci:
 	@echo "ci: running scripts/ci.sh"
 	scripts/ci.sh
 
-# Whole sign-off from the RTL
-# The own checks run even when the sign-off command fails, so that one run
-# shows every miss.
-SIGNOFF_CONFIG = signoff/chest.toml
+# Whole sign-off from the RTL, of the wide outline (release 1.0) or the
+# compact one. The own checks run even when the sign-off command fails, so
+# that one run shows every miss.
+OWN_CHECKS = check-floorplan scan-flush xcheck util-vt slack-report views-check
+
+define signoff_recipe
+	@echo "signoff: synthesis, $(1) layout to GDS, hand-off views, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) OUTLINE=$(1) finish views
+	status=0; \
+	signoff run $(2) || status=1; \
+	$(MAKE) OUTLINE=$(1) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+endef
 
 signoff:
-	@echo "signoff: synthesis, layout to GDS, hand-off views, sign-off and the own checks"
-	$(MAKE) synth
-	$(MAKE) finish views
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k check-floorplan scan-flush xcheck util-vt slack-report views-check || status=1; \
-	exit $$status
+	$(call signoff_recipe,wide,signoff/chest.toml)
 
-.PHONY: help synth equiv equiv-placed ci signoff
+signoff-compact:
+	$(call signoff_recipe,compact,signoff/chest_compact.toml)
+
+.PHONY: help synth equiv equiv-placed ci signoff signoff-compact
