@@ -139,3 +139,18 @@ check-floorplan:
 	    --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
 
 .PHONY: floorplan place cts global-route route eco finish views check-floorplan
+
+# Congestion map of the global route: the track demand of its guides by tile
+# and layer, drawn beside the route
+CONGESTION_CUTS ?=
+congestion-map: $(ROUTE_DIR)/$(LAYOUT_DESIGN)_global.odb scripts/route_guides.tcl scripts/congestion_map.py
+	GUIDES_DB=$< GUIDES_OUT=$(ROUTE_DIR)/guides.txt $(call run_stage,scripts/route_guides.tcl,$(ROUTE_DIR)/guides.log)
+	python3 scripts/congestion_map.py --guides $(ROUTE_DIR)/guides.txt --png $(ROUTE_DIR)/congestion.png \
+	    --title $(OUTLINE) $(if $(CONGESTION_CUTS),--cut $(CONGESTION_CUTS))
+
+# Drop map of a sign-off run's ir check (give its folder as IR_DIR)
+IR_DIR ?= build/signoff/$(notdir $(basename $(OUTLINE_CONFIG)))/ir
+drop-map:
+	python3 scripts/drop_map.py --ir-dir $(IR_DIR) --out $(LAYOUT_BUILD)/drop_map
+
+.PHONY: congestion-map drop-map
