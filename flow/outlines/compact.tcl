@@ -29,11 +29,31 @@ set pin_groups {
 }
 
 # Power grid
+# The wide die's straps at a 10.8 um pitch, and a strap of each net within
+# 3.0 um of every row end. The drop map of the first compact layout, built on
+# the wide die's grid, had its worst pins at the west ends of the rows in the
+# macro channels, where the nearest stack of that net was up to 6 um away and
+# the SRAM clock buffers sit: rows beside a macro's halo are fed from one side
+# only. The supplies are ideal at the M9 straps, so the extra straps can be
+# narrow: 0.4 um, 0.7 um clear of any other strap, which the grid generator
+# drew where it left out straps at 0.48 um.
 set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
 set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
 set pdn_stack_columns 2
 set pdn_macro_stack_columns 4
+set pdn_end_strap_reach 3.0
+set pdn_end_strap_width 0.4
+set pdn_end_strap_gap 0.7
 
 # Floorplan check
 set check_utilization_band {-0.03 0.08}
 set check_aspect_band {0.95 1.03}
+
+# Closure
+# Repair hold on the routed database wherever it is under 8 ps, up to 9 ps,
+# so that sign-off keeps at least the wide die's +6.8 ps at FF. The first
+# compact layout ended at +5.3 ps in the flow's extraction, with the hold
+# repair's 10 ps margin spent between the global routes' estimate and the
+# routed wires.
+set eco_hold_aim 8.0
+set eco_hold_margin 9.0

@@ -36,6 +36,9 @@ set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
 set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
 set pdn_stack_columns 2
 set pdn_macro_stack_columns 4
+set pdn_end_strap_reach {}
+set pdn_end_strap_width 0.4
+set pdn_end_strap_gap 0.7
 
 # Floorplan check
 set check_utilization_band {-0.03 0.08}
