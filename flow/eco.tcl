@@ -74,8 +74,8 @@ puts [format "eco: before repair, %d pins over limits, setup WNS %.1f ps, hold W
     $before_limits $before_setup $before_hold]
 
 set block [ord::get_db_block]
-if {$before_limits == 0 && $before_setup >= 0.0 && $before_hold >= 0.0} {
-    puts "eco: nothing to repair, the routed database is written unchanged"
+if {$before_limits == 0 && $before_setup >= 0.0 && $before_hold >= $eco_hold_aim} {
+    puts [format "eco: nothing to repair (hold aimed at %.1f ps), the routed database is written unchanged" $eco_hold_aim]
     write_db [file join $out_dir $design.odb]
     puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
     exit

@@ -128,6 +128,9 @@ set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_setup_margin 2.0
 set eco_hold_margin 2.0
+# Repair hold on the routed database only below this slack. An outline's
+# setup may raise it to keep a hold margin for the next level's timing.
+set eco_hold_aim 0.0
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
