@@ -15,3 +15,18 @@ chest,setup_slack_ns,0.018859
 chest,synth_cells,40039
 chest,timed_endpoints,45106
 chest,wire_length_um,537202
+chest_compact,bench_slot_cycles,21708
+chest_compact,bench_symbol_cycles,15741
+chest_compact,cell_area_um2,8398.72
+chest_compact,core_area_um2,40864.2
+chest_compact,die_area_um2,52595.4
+chest_compact,excepted_endpoints,126
+chest_compact,exceptions,23
+chest_compact,hold_slack_ns,0.009992
+chest_compact,max_delays_ns,15.6276
+chest_compact,period_ns,0.8138
+chest_compact,power_mw,100.147
+chest_compact,setup_slack_ns,0.01632
+chest_compact,synth_cells,40039
+chest_compact,timed_endpoints,45106
+chest_compact,wire_length_um,518876
