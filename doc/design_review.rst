@@ -154,3 +154,66 @@ Second review
        logic and the ports only at a clock edge.
      - ``resets`` (no transfer from the third edge after ``rst_n`` falls),
        crossings in sign-off
+
+Review of the compact outline
+-----------------------------
+
+The plan's compact outline (the same block laid out a second time in a die of
+at most 52,600 um2, the plan's section Compact outline) was reviewed once more
+against the budgets: area, pins, routes, timing and static drop. Findings 13
+to 16 below are that review's. Runs and records are in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13. With both rows at the west end, the channels of A0/A1, R0/R1 and
+       S0/S1 line up into one closed channel 220 um tall with about 3,100
+       macro pins, whose only exit eastward is M6 over A1, R1 and S1. About
+       2,200 to 2,350 nets were expected to leave it, and the band east of R1
+       can't take the covariance lanes and the smoother logic at the placer's
+       density.
+     - serious
+     - Three arrangements were taken to a trial global route, each judged at
+       placement and global route: the plan's rows as drawn (kept), the west
+       channel widened to 40 um, and the residual pair moved east so that the
+       west channels open into the band. In the kept one the placer put most
+       of the registers of interpolator lanes 0 and 1 and of the input stages
+       in the west channel and spread the rest over the band, the east
+       channels and the east strip, and 1,042 M6 tracks crossed the macro
+       column.
+     - Runs 14 to 16, ``runs/06_compact_floorplan.rst``: no gcell edge over
+       the reserve, placed setup +5.9 ps, congestion maps and placement
+       pictures
+   * - 14. The derivative kept the wide outline's goals: aspect 1.19 to 1.21
+       and a starting-utilization band of 52% to 62%, which no compact die
+       meets.
+     - serious
+     - The compact limits hold only the die's width, height and area. The
+       compact setup file holds its own starting utilization (65%), aspect
+       (0.99) and the floorplan check's bands (62% to 73%, 0.95 to 1.03), with
+       their reasons.
+     - The compact sign-off's goals (die 228.636 x 230.040 um, 52,595.4 um2)
+       and ``make check-floorplan OUTLINE=compact`` in CI; the check still
+       fails on the planted turned macro in the compact sign-off's faults
+   * - 15. The grid was to be designed from the wide die's drop map, which
+       does not describe the compact placement, while VSS had only 0.30% of
+       the 3% left for the SoC.
+     - serious
+     - The grid was designed from the drop map of the first compact layout.
+       Its worst pins were at row ends in the macro channels, fed from one
+       side only, so a strap of each net now stands within 3.0 um of every
+       row end (ten straps added). Macro stacks stay at four columns.
+     - Runs 17 and 18, ``runs/07_compact_grid.rst``: 2.03% on VSS before,
+       1.11% (VSS) and 1.08% (VDD) after, in the compact sign-off's ir check,
+       and the integration notes' compact section
+   * - 16. The geometry figures of the plan were off: row ends, east strip,
+       placeable area and the cells in the wide die's empty corners.
+     - minor
+     - Figures restated in the plan.
+     - The compact floorplan script's printed rows (north and south rows
+       179.59 um with halos, east strip 40.41 um) in ``runs/06_compact_floorplan.rst``

@@ -290,3 +290,94 @@ core). Scan, the clock trees and timing repair brought it to 57.5% in the
 routed layout. The sign-off configuration holds the die's width and height
 to these values, and the specification's limits hold its area to 63,500 to
 63,504 um2.
+
+Compact outline
+---------------
+
+The same block, from the same RTL and the same synthesized netlist, is laid
+out a second time in a smaller die, so that the SoC's four instances take
+less area. The specification holds the compact die to at most 52,600 um2
+inside the wide die (at most 276.048 um wide and 230.040 um tall). Its setup
+is ``flow/outlines/compact.tcl``, its build folder ``build/compact`` and its
+sign-off configuration ``signoff/chest_compact.toml``; the wide outline keeps
+``flow/outlines/wide.tcl``, and both build from one main (``make
+OUTLINE=compact``).
+
+Derivation
+~~~~~~~~~~
+
+The wide die's height is set by the west column of macros (the anchor row,
+the residual pair and the smoother row with their halos and one macro step,
+221.28 um), not by the cells, so the compact die keeps the 221.40 um core
+height. At a 230.040 um die height, 52,600 um2 allows a die 228.657 um wide,
+so the floorplan script takes the widest whole number of sites under it:
+4,074 sites, a 219.996 um core and a 228.636 x 230.040 um die (52,595.4 um2,
+aspect 0.9939). Cells and macros cover 65.1% of the core at the start,
+against 53.6% in the wide die. The aspect and the starting utilization follow
+from the area cap and the macros, so the setup file holds them only as the
+centres of the floorplan check's bands: 62% to 73% of utilization (scan,
+the trees and repair raise it, 67.3% after placement) and an aspect of 0.95
+to 1.03.
+
+.. code-block:: text
+
+        north: APB, clk, pclk, resets, scan
+   +---------------------------------------------+
+   | [A0>|<A1][A2>|<A3]          APB regs, ctrl  |
+ W | [R0>|<R1]  cov lanes, interp lanes  ->      | E  matrix out, cov out
+   | [S0>|<S1][S2>|<S3]          east strip      |
+   +---------------------------------------------+
+
+- Both macro rows start at the west end of the core in the wide die's facing
+  pairs, with 20 um channels, and end 179.59 um into the core with their
+  halos. The residual pair stays at the west end of the middle band. The east
+  strip beside both rows is 40.41 um wide.
+- The channels of A0/A1, R0/R1 and S0/S1 line up into one channel 220 um
+  tall, closed at both ends, whose only way east is M6 over A1, R1 and S1.
+  Three arrangements were taken to a trial global route (``runs/06``): this
+  one, the west channel widened to 40 um with the spare width, and the
+  residual pair moved east so that every channel opens into the band. This
+  one had no gcell edge over the reserve, the best placed setup (+5.9 ps) and
+  the fewest M6 tracks over the macro column (1,042 of 3,234). The placer put
+  most of the registers of interpolator lanes 0 and 1, which read only A0
+  and A1, and of the anchor and residual input stages in the west channel,
+  the covariance lanes in the band east of R1, the smoother logic in the
+  A2/A3 and S2/S3 channels and the east strip, and both output stages in the
+  east strip, beside their pins. Widening the west channel drew more logic
+  into it and more wires over the macro column; moving the residual pair
+  left the band's logic only the east strip, and the matrix output registers
+  were placed up to 140 um from their pins.
+- The west and east edges keep their height and their pins (520 west, 392
+  east, on M4 and M6). The north edge is 47.4 um shorter and holds the 88 APB
+  pins and the 40 clock, reset and scan pins at the same fractions of its
+  length.
+- The rows, which are the placeable area, cover 19,473 um2 against
+  29,703 um2 in the wide die, so the mean density of the placed cells and
+  taps (about 7,500 um2 after placement) rises from 25% to 38%.
+
+Power grid of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its layers (rails on M1 and M2, straps on M8 over the SRAMs
+and on M9) and the wide die's straps: 0.8 um on M9 at a 10.8 um pitch, VDD
+and VSS alternating. It was designed from the drop map of the first compact
+layout at the workload's power (``runs/07``): the worst pins, up to 2.03% on
+VSS, were at the row ends beside the macros' halos and at the core's east
+edge, which a 10.8 um pitch can leave up to 6 um from the nearest stack of a
+net, so those rows were fed from one side only, and the SRAM clock buffers
+sit there. The grid script therefore adds a 0.4 um M9 strap of a net wherever
+a row end has no stack of that net within 3.0 um, 0.7 um clear of any other
+strap, and stops if any end is left unserved. That added ten straps. Macro
+stacks stay at four columns. The compact layout then read 1.08% (VDD) and
+1.11% (VSS) in sign-off, under the aim of 2.0% that leaves a third of the 3%
+for the SoC's grid.
+
+Closure of the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree, the SRAM clock taps, the scan chains (stitched by location),
+the port-register skew and the hand-off views follow the wide die's scripts,
+which find their objects by query. The compact outline also keeps a hold
+margin through the ECO stage: it repairs hold on the routed database below
+8 ps, up to 9 ps, because its first layout ended at +5.3 ps at FF, under the
+wide die's +6.8 ps at sign-off.

@@ -1,32 +1,40 @@
 Runs
 ====
 
-Each row is one run of the flow from a clean synthesis, in order. Timing is at
-SS for setup and FF for hold, with 5% OCV and the specification's
-uncertainty, from the flow's own report of the last stage reached (ideal
-clocks at placement, the tree and extracted wires at GDS). Overflow is of the
+Each row is one run of the flow, in order. Outline is the wide die of
+release 1.0 or the compact one. Runs of the wide outline start from a clean
+synthesis; runs of the compact outline start from release 1.0's synthesized
+netlist, unchanged. Timing is at SS for setup and FF for hold, with 5% OCV
+and the specification's uncertainty, from the flow's own report of the last
+stage reached (ideal clocks at placement, the tree and the routes' estimates
+at global route, the tree and extracted wires at GDS). Overflow is of the
 trial or real global route, in gcell edges over the reserve. DRC is the
 detailed router's count. Area is the standard-cell area of the synthesized
-netlist. The records beside
-this file explain the runs that decided something.
+netlist. The records beside this file explain the runs that decided
+something.
 
-=== ========================================= ========= ========== ========== ========== ======== ===== ==========
-Run What changed                              Stage     Setup WNS  Setup TNS  Hold WNS   Overflow DRC   Area (um2)
-=== ========================================= ========= ========== ========== ========== ======== ===== ==========
-1   First synthesis, C = 4 (3 to 6 swept)     synthesis n/a        n/a        n/a        n/a      n/a   5,147
-2   C = 6, as first written                   placement -24.5 ps   -138.9 ps  -10.8 ps   1        n/a
-3   New word registered in the smoother       placement -23.9 ps   -65.3 ps   -10.9 ps
-4   Port count copied for each lane           placement +28.1 ps   0          -10.4 ps
-5   Smoother word flags reset                 placement -40.4 ps   -95.9 ps   -11.5 ps
-6   Port select in a stage of its own         placement -16.8 ps   -31.0 ps   -9.8 ps
-7   Smoother shift in a state of its own      placement +16.1 ps   0          -10.5 ps   1        n/a   6,254
-8   Clock trees, routing, ECO, fill, GDS      GDS       +9.2 ps    0          +5.7 ps    0        0     6,254
-9   Macro supply stacks of four columns       GDS       +15.8 ps   0          +5.5 ps    1        0     6,254
-10  Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
-11  Constraints read after the parasitics     GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
-12  Hold margin at the west inputs, not kept  GDS       +12.1 ps   0          +3.6 ps    1        0     6,254
-13  Release 1.0, from a clean clone           GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
-=== ========================================= ========= ========== ========== ========== ======== ===== ==========
+=== ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
+Run Outline What changed                              Stage     Setup WNS  Setup TNS  Hold WNS   Overflow DRC   Area (um2)
+=== ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
+1   wide    First synthesis, C = 4 (3 to 6 swept)     synthesis n/a        n/a        n/a        n/a      n/a   5,147
+2   wide    C = 6, as first written                   placement -24.5 ps   -138.9 ps  -10.8 ps   1        n/a
+3   wide    New word registered in the smoother       placement -23.9 ps   -65.3 ps   -10.9 ps
+4   wide    Port count copied for each lane           placement +28.1 ps   0          -10.4 ps
+5   wide    Smoother word flags reset                 placement -40.4 ps   -95.9 ps   -11.5 ps
+6   wide    Port select in a stage of its own         placement -16.8 ps   -31.0 ps   -9.8 ps
+7   wide    Smoother shift in a state of its own      placement +16.1 ps   0          -10.5 ps   1        n/a   6,254
+8   wide    Clock trees, routing, ECO, fill, GDS      GDS       +9.2 ps    0          +5.7 ps    0        0     6,254
+9   wide    Macro supply stacks of four columns       GDS       +15.8 ps   0          +5.5 ps    1        0     6,254
+10  wide    Hold margin 20 ps, not kept               GDS       +2.1 ps    0          +12.3 ps   1        0     6,254
+11  wide    Constraints read after the parasitics     GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+12  wide    Hold margin at the west inputs, not kept  GDS       +12.1 ps   0          +3.6 ps    1        0     6,254
+13  wide    Release 1.0, from a clean clone           GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+14  compact Trial A, the plan's rows as drawn         gl. route +15.3 ps   0          +9.9 ps    0        n/a   6,254
+15  compact Trial B, west channel 40 um, not kept     gl. route +14.5 ps   0          +10.0 ps   0        n/a   6,254
+16  compact Trial C, residual pair east, not kept     gl. route +15.3 ps   0          +10.0 ps   0        n/a   6,254
+17  compact A to GDS on the wide die's grid           GDS       +14.2 ps   0          +5.3 ps    0        0     6,254
+18  compact Straps at the row ends, ECO hold aim      GDS       +14.1 ps   0          +10.7 ps   0        0     6,254
+=== ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
 
@@ -39,6 +47,12 @@ Records:
   margin of run 12, and the ECO stage's branch on each layout
 - ``05_release.rst``: the release run (run 13), its sign-off and release
   verdicts, the worst-slack report of the final database and the own checks
+- ``06_compact_floorplan.rst``: the compact outline's die, its three
+  floorplan trials (runs 14 to 16) with their congestion maps and
+  placements, and the first compact layout (run 17)
+- ``07_compact_grid.rst``: the compact grid designed from run 17's drop map,
+  and its drop in run 18
+- ``08_compact_signoff.rst``: the whole sign-off of run 18 and its own checks
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 11. It
 is written by ``signoff run signoff/chest.toml --record``, and each later
