@@ -1,12 +1,14 @@
 Tubesnout-CHEST integration notes
 =================================
 
-Tubesnout-CHEST is delivered as a hard macro of 276.048 x 230.040 um. The
-baseband SoC places four instances, one per carrier. Each instance sits
-between the channel estimator on its west side and the MIMO detector on its
-east side, with APB, clocks, resets and scan on its north edge. The figures
-below come from release 1.0, whose run record in ``runs/`` names the commit
-and the sign-off run that gave them.
+Tubesnout-CHEST is delivered as a hard macro in two outlines of the same
+design: the wide die of 276.048 x 230.040 um, and the compact die of
+228.636 x 230.040 um (section Compact outline). The baseband SoC places four
+instances, one per carrier. Each instance sits between the channel estimator
+on its west side and the MIMO detector on its east side, with APB, clocks,
+resets and scan on its north edge. The figures up to the section Compact
+outline are the wide die's and come from release 1.0, whose run record in
+``runs/`` names the commit and the sign-off run that gave them.
 
 Hand-off views
 --------------
@@ -239,3 +241,127 @@ inverted at every stage, and since every chain has an even length a pattern
 leaves in phase. In functional mode tie ``scan_en`` and ``scan_mode`` to 0.
 The project's scan flush (``make scan-flush``) shifted a pattern through all
 17 chains of the release netlist in simulation.
+
+Compact outline
+---------------
+
+The block is also delivered in a compact outline: the same netlist, ports,
+clocks, modes, constraints and behaviour, laid out in a die of
+228.636 x 230.040 um (52,595.4 um2, 17% less than the wide die's
+63,502.1 um2). Everything above holds for it except the figures in this
+section, which come from the compact layout's whole sign-off and own checks
+(``runs/08_compact_signoff.rst``). ``make views OUTLINE=compact`` writes its
+views, under the same file names, into ``build/compact/views/``, and ``make
+views-check OUTLINE=compact`` checks them.
+
+Die and pins
+~~~~~~~~~~~~
+
+============================== ==============================================
+Item                           Compact outline
+============================== ==============================================
+Die                            228.636 x 230.040 um, core margin 4.32 um
+West and east edges            Same height, pins and spans as the wide die:
+                               anchor inputs on the upper half of the west
+                               edge, residual inputs on the lower half, matrix
+                               outputs on the upper half of the east edge,
+                               covariance outputs on the lower half
+North edge                     47.4 um shorter; APB pins from 30% to 68% of
+                               its length, clocks, resets and scan from 70%
+                               to 97%, as in the wide die
+Signal pins                    1,040: M4 544, M5 75, M6 368, M7 53
+============================== ==============================================
+
+The views check read the compact abstract back: a macro of 228.636 x
+230.040 um with 1,040 signal pins for the 1,040 netlist ports, and every
+sampled arc faster at FF than at SS (clock to output of ``m_cov_tvalid``
+376.0 ps at SS, 232.9 ps at FF). Its timing of the handed-over files matched
+the flow within 0.4 ps (setup +14.44 ps against +14.13 ps at SS, hold
++10.70 ps against +10.71 ps at FF).
+
+Clocks
+~~~~~~
+
+====== ======= ============== ========================
+Clock  Corner  Mean arrival   Port registers off mean
+====== ======= ============== ========================
+clk    SS      291.8 ps       10.1 ps at most
+clk    TT      219.4 ps       8.3 ps at most
+clk    FF      179.6 ps       7.8 ps at most
+pclk   SS      76.1 ps        0.7 ps at most
+pclk   FF      44.0 ps        0.8 ps at most
+====== ======= ============== ========================
+
+The compact tree is 16.8 ps shorter than the wide die's at SS and 15.6 ps at
+FF. An SoC that holds instances of both outlines on one clock must balance
+each to its own arrival.
+
+Port hold slack
+~~~~~~~~~~~~~~~
+
+The port delays are the same as in the wide die. The least hold slack of
+each port group at FF, from ``make slack-report OUTLINE=compact`` on the
+compact layout's extracted wires:
+
+=============================== ================== ================
+Ports                           Hold slack at FF   Setup slack at SS
+=============================== ================== ================
+Anchor inputs (``s_anchor_*``)  +24.3 ps           +57.8 ps
+Residual inputs (``s_resid_*``) +24.4 ps           +14.1 ps
+TREADY outputs to the estimator +83.2 ps           +131.8 ps
+Detector inputs (TREADY)        +20.0 ps           +15.8 ps
+Detector outputs                +23.3 ps           +74.6 ps
+APB inputs                      +14.9 ps           +1,316.3 ps
+APB outputs                     +35.1 ps           +1,316.3 ps
+Scan inputs                     +20.8 ps           +541.3 ps
+Scan outputs                    +51.4 ps           +191.6 ps
+=============================== ================== ================
+
+The block's least hold slack in sign-off is +10.0 ps at FF, between two of
+its own registers (a scan input), against +6.8 ps in the wide die, because
+the compact layout's ECO stage repaired hold up to 9 ps on the routed wires.
+Hold inside a block can read a few ps worse in the SoC's flat timing than
+alone, so the compact block keeps that much more in hand.
+
+Power
+~~~~~
+
+The grid has the wide die's layers, rails, ring and straps, 0.8 um on M9 at a
+10.8 um pitch, plus ten narrow M9 straps at the ends of the cell rows beside
+the macros and at the core's east edge. They too are supply pins.
+
+======================= ======= ========= =================================
+Grid                    Layer   Width     Position (x from the die's origin)
+======================= ======= ========= =================================
+Straps, supply pins     M9      0.8 um    every 10.8 um, VDD and VSS
+                                          alternating 5.4 um apart
+Row-end straps, VDD     M9      0.4 um    40.73, 54.31, 94.73, 146.09,
+                                          221.71 um
+Row-end straps, VSS     M9      0.4 um    41.85, 53.19, 132.54, 144.99,
+                                          186.53 um
+Ring                    M8, M9  1.0 um    1.0 um apart, 1.0 um off the core
+Macro straps            M8      1.2 um    over the SRAMs only, 10.8 um pitch
+======================= ======= ========= =================================
+
+Sign-off measured the static drop of the compact layout at the workload's
+power (100.1 mW), every M9 pin shape held at the ideal supply:
+
+====== ============== =============== ==============================
+Rail   Block's drop   Of the 3% limit Left for the SoC's grid
+====== ============== =============== ==============================
+VDD    7.58 mV        1.08%           1.92% (13.4 mV)
+VSS    7.78 mV        1.11%           1.89% (13.2 mV)
+====== ============== =============== ==============================
+
+The compact block takes about a third of the 3% on each rail, where the wide
+die takes 2.15% and 2.70%. The same total current enters through a die 17%
+smaller, so the SoC's own grid over a compact instance carries a denser
+current than over a wide one.
+
+Scan
+~~~~
+
+The chains are the wide die's, stitched again by location in the compact
+placement: 16 chains of 608 flops on ``clk`` and one of 44 on ``pclk``, each
+in phase from input to output. The project's scan flush shifted a pattern
+through all 17 chains of the compact netlist in simulation.
