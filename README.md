@@ -6,9 +6,13 @@ uplink receiver. One instance serves an 80 MHz carrier at 30 kHz spacing
 channel estimator's per-RB 8 x 4 anchor matrices to every subcarrier, and
 computes a smoothed 8 x 8 covariance of the DMRS residuals for every two-RB
 precoding group, for the MIMO detector. It is closed as one flat ASAP7 macro,
-`chest`, at 1228.8 MHz, with ten SRAM macros.
+`chest`, at 1228.8 MHz, with ten SRAM macros, in two outlines of the same
+design: the wide die of release 1.0 (276.048 x 230.040 um) and a compact die
+(228.636 x 230.040 um, 17% smaller), which both build from this main.
 
-![Routed layout](runs/layout.png)
+| Wide outline (release 1.0) | Compact outline |
+|---|---|
+| ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) |
 
 ## Release 1.0
 
@@ -75,6 +79,62 @@ sign-off configuration and the locked limits hold the die's width, height
 and area to it. After the freeze, an RTL change needs a reason from a
 report, a review or a failing test.
 
+## Compact outline
+
+The compact outline is the same block, from the same RTL and the same
+synthesized netlist, laid out again in a die of at most 52,600 um2 inside the
+wide die (the specification's limits for it are
+`signoff/chest_compact.limits.toml`). Its setup is
+`flow/outlines/compact.tcl`, its build folder `build/compact`, its sign-off
+configuration `signoff/chest_compact.toml` with its own goals and faults,
+and its record is the `chest_compact` rows of `runs/signoff.csv`. `make
+signoff-compact` builds and judges it as `make signoff` does the wide one.
+The plan's section Compact outline gives its derivation; the records are
+[runs/06_compact_floorplan.rst](runs/06_compact_floorplan.rst) (three
+floorplan trials at global route),
+[runs/07_compact_grid.rst](runs/07_compact_grid.rst) (the grid designed from
+its own drop map) and
+[runs/08_compact_signoff.rst](runs/08_compact_signoff.rst) (its whole
+sign-off and own checks).
+
+The figures below are from run 18, built from commit `4b99148`, whose whole
+sign-off (`signoff run signoff/chest_compact.toml --record`) gave **SIGNOFF
+PASS** and whose own checks all passed.
+
+| Target | Specification | Measured, compact outline | State |
+|---|---|---|---|
+| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup slack +16.3 ps at SS | met |
+| Hold | at SS and FF, 10 ps uncertainty; keep at least the wide die's +6.8 ps at FF | +10.0 ps at FF, +27.9 ps at SS | met |
+| Scan shift | 100 MHz on both clocks | least setup +1,078.9 ps, hold +10.0 ps | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port-group hold at FF +14.9 ps (APB inputs) | met |
+| Port registers | within 30 ps of the mean clock arrival | 10.1 ps at SS, 7.8 ps at FF | met |
+| Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | met |
+| Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | met |
+| Outline | inside the wide die, at most 52,600 um2 | 228.636 x 230.040 um (52,595.4 um2), aspect 0.994, 65.1% at the start | met |
+| SLVT share | at most 35% of cells | 13.0% of 55,125 | met |
+| Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
+| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.08%, VSS 1.11% (ideal supplies at the M9 straps) | met, estimate |
+| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.234 ns of 0.32 ns | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers, on 111 of 552 windows | met, sampled |
+| LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
+| Verification | as for the wide outline | 100% and 100%, 30 of 30 and 19 of 20 mutants | met |
+| Power | none stated | 100.1 mW on the workload at TT | estimate |
+
+What is closed for the compact outline: every target above at sign-off, and
+every own check (floorplan check, scan flush through all 17 chains, the
+four-state check, utilization and SLVT, the slack report and the hand-off
+views check, which matched the flow within 0.4 ps). Its estimates and
+samples are the wide outline's: typical-only SRAM views and stated SRAM
+power, ideal supplies at the straps, a sampled DRC deck, random cycles for
+700 of 32,426 compare points, the one surviving control mutant, and no
+comparison of shift-mode slack in the views check. Nothing is open, so it has
+no pending list either. The ECO stage's repair branch ran on this layout
+for real: it repaired hold from +4.4 ps to +10.7 ps on the extracted wires
+with 1,719 cells, and the detailed router left no violation. The derivative's views are written with `make views
+OUTLINE=compact` into `build/compact/views/`, and the integration notes give
+its die, pins, straps, drop and share, clock insertion, port hold slack and
+chains.
+
 ## Hand-off views
 
 `make views` writes the views into `build/views/`, and `make views-check`
@@ -122,6 +182,9 @@ SIGNOFF PASS signs the block off.
 | `make ci` | The test command of every landing (`scripts/ci.sh`) |
 | `signoff run signoff/chest.toml` | The whole sign-off of the built layout |
 | `make signoff` | Synthesis, layout, views, the whole sign-off and the own checks, from a clean checkout |
+| `make signoff-compact` | The same for the compact outline, into `build/compact/` |
+| `OUTLINE=compact` | Any layout, view or own-check target for the compact outline (default `wide`) |
+| `make congestion-map`, `make drop-map` | The congestion map of the global route, and the drop map of a sign-off's ir check |
 
 `build/` is a working folder and is never committed. The test command is
 `make ci`.
