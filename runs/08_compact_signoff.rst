@@ -111,3 +111,19 @@ sign-off command's notes on this kit report hold inside a block 4 to 6 ps
 worse in flat timing than alone, so the compact block leaves the SoC about
 4 to 6 ps of hold margin inside it (the wide outline about 1 to 3 ps), and at
 least +14.9 ps at FF on every port group (the APB inputs).
+
+DRC draws
+---------
+
+The deck runs on a sample of 111 of the compact die's 552 windows. Three
+more draws on the run 18 layout (``signoff run signoff/chest_compact.toml
+--only drc --seed N`` for N = 2, 3 and 4) were clean too:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1239 s     (seed 2)
+   PASS  drc          3 of 3 items passed, 1250 s     (seed 3)
+   PASS  drc          3 of 3 items passed, 1250 s     (seed 4)
+           note: the deck ran on 111 of the die's 552 windows; --seed draws others
+
+The four draws, which may overlap, covered at most 444 of the 552 windows.

@@ -115,7 +115,7 @@ PASS** and whose own checks all passed.
 | Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
 | Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.08%, VSS 1.11% (ideal supplies at the M9 straps) | met, estimate |
 | Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.234 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 111 of 552 windows | met, sampled |
+| DRC | no class of error beyond a stock block's | 0 judged markers, on 111 of 552 windows, and on three more draws of 111 | met, sampled |
 | LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
 | Verification | as for the wide outline | 100% and 100%, 30 of 30 and 19 of 20 mutants | met |
 | Power | none stated | 100.1 mW on the workload at TT | estimate |
