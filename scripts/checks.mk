@@ -12,10 +12,19 @@ checked_layout = $(firstword $(wildcard $(LAYOUT_BUILD)/final/$(1)) $(LAYOUT_BUI
 SCAN_NETLIST ?= $(call checked_layout,chest.v)
 XCHECK_NETLIST ?= $(call checked_layout,chest.v)
 UTIL_DEF ?= $(call checked_layout,chest.def)
-SLACK_DB ?= $(LAYOUT_BUILD)/final/chest.odb
-SLACK_SPEF ?= $(LAYOUT_BUILD)/final/chest.spef
+# The slack report's database follows the outline's build folder. It is
+# passed to its recipe alone and never exported, so that a check started from
+# another outline's recipe (a sign-off fault, or the own checks of make
+# signoff-compact) does not inherit it; give it on the command line to judge
+# another database.
+ifneq ($(origin SLACK_DB),command line)
+SLACK_DB := $(LAYOUT_BUILD)/final/chest.odb
+endif
+ifneq ($(origin SLACK_SPEF),command line)
+SLACK_SPEF := $(LAYOUT_BUILD)/final/chest.spef
+endif
 
-export CHECK_THREADS SLACK_DB SLACK_SPEF
+export CHECK_THREADS
 
 # Flush a pattern through every scan chain
 scan-flush:
@@ -40,7 +49,7 @@ util-vt:
 # Report the worst slack of the accumulator loops and the detector ports
 slack-report:
 	@mkdir -p $(CHECK_DIR)/slack_report
-	$(call run_stage,scripts/slack_report.tcl,$(CHECK_DIR)/slack_report/slack_report.log)
+	SLACK_DB=$(SLACK_DB) SLACK_SPEF=$(SLACK_SPEF) $(call run_stage,scripts/slack_report.tcl,$(CHECK_DIR)/slack_report/slack_report.log)
 
 # Time the hand-off views alone and read them back into the layout tool
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/$(LAYOUT_DESIGN)_views_check
