@@ -34,6 +34,8 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 16  compact Trial C, residual pair east, not kept     gl. route +15.3 ps   0          +10.0 ps   0        n/a   6,254
 17  compact A to GDS on the wide die's grid           GDS       +14.2 ps   0          +5.3 ps    0        0     6,254
 18  compact Straps at the row ends, ECO hold aim      GDS       +14.1 ps   0          +10.7 ps   0        0     6,254
+19  wide    Release 1.1, from a clean clone           GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+19  compact Release 1.1, from a clean clone           GDS       +14.1 ps   0          +10.7 ps   0        0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -53,8 +55,14 @@ Records:
 - ``07_compact_grid.rst``: the compact grid designed from run 17's drop map,
   and its drop in run 18
 - ``08_compact_signoff.rst``: the whole sign-off of run 18 and its own checks
+- ``09_release_1_1.rst``: release 1.1 (run 19), both outlines from a clean
+  clone, their sign-off and release verdicts, and the failed first attempt
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 11. It
 is written by ``signoff run signoff/chest.toml --record``, and each later
-sign-off compares its figures with it. ``layout.png`` is the final layout of
-run 11, drawn by ``flow/image.py``.
+sign-off compares its figures with it. Its ``chest_compact`` rows hold the
+compact outline's figures from the whole sign-off of run 18, written by
+``signoff run signoff/chest_compact.toml --record``. ``layout.png`` is the
+final layout of run 11 and ``layout_compact.png`` that of run 18, both drawn
+by ``flow/image.py``; the release builds of run 19 are equal to them.
+``compact/`` holds the pictures of the compact outline's records.

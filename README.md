@@ -14,6 +14,27 @@ design: the wide die of release 1.0 (276.048 x 230.040 um) and a compact die
 |---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) |
 
+## Release 1.1
+
+Release 1.1 is commit `b816303`: the wide outline of release 1.0,
+unchanged, and the compact outline, both built from one main. From a clean
+clone of that commit, with the locked limits present for the lock check:
+
+- `make signoff` gave **SIGNOFF PASS** for the wide outline (`chest`, 30
+  passed, its record 18 of 18), and every own check passed. Its layout
+  equals release 1.0's.
+- `make signoff-compact` gave **SIGNOFF PASS** for the compact outline
+  (`chest_compact`, 30 passed, its record 17 of 17), and every own check
+  passed. Its layout equals run 18's.
+- `signoff run signoff/chest_compact.toml --release` on the same build gave
+  **SIGNOFF PASS** with the release bars applied and nothing open.
+
+The record is [runs/09_release_1_1.rst](runs/09_release_1_1.rst). It also
+records a first attempt at `0fc7b23`, whose compact sign-off failed a fault
+check because the slack report's database leaked from the wide outline's
+make rules into the compact one's; `b816303` fixed that. Both outlines are
+signed off, and nothing is open for either.
+
 ## Release 1.0
 
 Release 1.0 is commit `92f3874`. `make signoff` from a clean clone of that
@@ -67,8 +88,9 @@ Which figures are estimates or samples:
   cycles, not on a proof.
 - One control mutant survives (`rtl/cov_engine.v:202`, `|stage_valid`). It is
   redundant by a reading of the RTL, not by proof.
-- The ECO stage's repair branch has run only on a copy timed against a
-  tightened clock, because no real layout needed a repair.
+- On the wide layout the ECO stage's repair branch has run only on a copy
+  timed against a tightened clock, because that layout needed no repair. It
+  has since run for real on the compact layout (section Compact outline).
 - Shift mode is not compared in the hand-off views check, because plain
   OpenSTA passes no rising edge through the kit's clock gate with SE held
   at 1.
@@ -99,7 +121,8 @@ sign-off and own checks).
 
 The figures below are from run 18, built from commit `4b99148`, whose whole
 sign-off (`signoff run signoff/chest_compact.toml --record`) gave **SIGNOFF
-PASS** and whose own checks all passed.
+PASS** and whose own checks all passed. The release 1.1 build, from a clean
+clone of `b816303`, gave the same layout and the same figures.
 
 | Target | Specification | Measured, compact outline | State |
 |---|---|---|---|
