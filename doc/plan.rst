@@ -272,7 +272,9 @@ cells, which carry no metal.
 Frozen outline
 --------------
 
-The outline is frozen with the RTL, and every later layout keeps it:
+The wide outline is frozen with the RTL, and every later layout of it keeps
+it (the compact outline has a frozen die of its own, section Compact
+outline):
 
 =================== ===================================
 Item                Value
@@ -371,6 +373,22 @@ strap, and stops if any end is left unserved. That added ten straps. Macro
 stacks stay at four columns. The compact layout then read 1.08% (VDD) and
 1.11% (VSS) in sign-off, under the aim of 2.0% that leaves a third of the 3%
 for the SoC's grid.
+
+Frozen compact die
+~~~~~~~~~~~~~~~~~~
+
+=================== ===================================
+Item                Value
+=================== ===================================
+Die                 228.636 x 230.040 um (52,595.4 um2)
+Core                219.996 x 221.400 um (48,707.1 um2)
+Core margin         4.32 um on every side
+Aspect              0.9939
+=================== ===================================
+
+The compact sign-off configuration holds the die's width and height to
+these values, and the specification's compact limits hold its area to at
+most 52,600 um2 inside the wide die.
 
 Closure of the compact outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

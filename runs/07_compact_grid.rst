@@ -3,9 +3,9 @@ Compact outline: power grid from its drop map
 
 Runs 17 and 18 of the runs table. Finding 15 of the design review asks for
 the compact outline's grid to be designed from the drop map of its own
-placement at the workload's power, not from the wide die's map, and the
-issue of the derivative aims for at most 2.0% of static drop per rail, so
-that a third of the specification's 3% is left for the SoC's grid.
+placement at the workload's power, not from the wide die's map. The
+derivative aims for at most 2.0% of static drop per rail, so that a third of
+the specification's 3% is left for the SoC's grid.
 
 The drop maps come from sign-off's ``ir`` check, which writes each cell
 supply pin's voltage with every M9 strap held at the ideal supply, at the
