@@ -110,6 +110,22 @@ bars, under which an open item fails, to the same build, and exited 0:
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS chest_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+``signoff run signoff/chest.toml --release`` then ran on the same build
+for the wide outline, and exited 0 as well:
+
+.. code-block:: text
+
+   PASS  faults       6 of 6 items passed, 274 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS chest: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
 Both outlines are signed off at release 1.1, and neither has a pending
-list. The wide outline's release verdict is release 1.0's
-(``05_release.rst``), on a layout equal to this build's.
+list.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``c7aa189`` (the release record on top of
+``b816303``) with an empty HOME passed 11 of 11 steps in about 11 minutes,
+the compact outline's placement, early sign-off and floorplan check among
+them.

@@ -26,8 +26,9 @@ clone of that commit, with the locked limits present for the lock check:
 - `make signoff-compact` gave **SIGNOFF PASS** for the compact outline
   (`chest_compact`, 30 passed, its record 17 of 17), and every own check
   passed. Its layout equals run 18's.
-- `signoff run signoff/chest_compact.toml --release` on the same build gave
-  **SIGNOFF PASS** with the release bars applied and nothing open.
+- `signoff run signoff/chest_compact.toml --release` and `signoff run
+  signoff/chest.toml --release` on the same build each gave **SIGNOFF PASS**
+  with the release bars applied and nothing open.
 
 The record is [runs/09_release_1_1.rst](runs/09_release_1_1.rst). It also
 records a first attempt at `0fc7b23`, whose compact sign-off failed a fault
