@@ -57,7 +57,7 @@ ci:
 # Whole sign-off from the RTL, of the wide outline (release 1.0) or the
 # compact one. The own checks run even when the sign-off command fails, so
 # that one run shows every miss.
-OWN_CHECKS = check-floorplan scan-flush xcheck util-vt slack-report views-check
+OWN_CHECKS = check-floorplan scan-flush xcheck util-vt spare-report slack-report views-check
 
 define signoff_recipe
 	@echo "signoff: synthesis, $(1) layout to GDS, hand-off views, sign-off and the own checks"

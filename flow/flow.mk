@@ -41,7 +41,7 @@ ECO_DIR = $(LAYOUT_BUILD)/eco
 FINAL_DIR = $(LAYOUT_BUILD)/final
 VIEWS_DIR ?= $(LAYOUT_BUILD)/views
 FLOORPLAN_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl) $(OUTLINE_SETUP)
-PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl scan_stitch.tcl checks.tcl reports.tcl) $(OUTLINE_SETUP)
+PLACE_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl place.tcl spares.tcl scan_stitch.tcl checks.tcl reports.tcl) $(OUTLINE_SETUP)
 TIMED_SCRIPTS = $(addprefix flow/,settings.tcl open.tcl constraints.tcl modes.tcl clocks.tcl timing.tcl area.tcl) $(OUTLINE_SETUP)
 LAYOUT_SDCS = $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC)
 

@@ -15,6 +15,10 @@ set_dont_use $place_dont_use
 global_placement -timing_driven -density $place_density
 puts "place: first global placement done after [expr {[clock seconds] - $stage_start}] s"
 
+# Lay and fix the spare cells at the placed logic, then stitch the chains,
+# the spare flops among them
+source [file join $flow_dir spares.tcl]
+puts "place: spare cells laid after [expr {[clock seconds] - $stage_start}] s"
 source [file join $flow_dir scan_stitch.tcl]
 
 # Settle the chains and place the new buffers

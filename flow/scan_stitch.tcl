@@ -118,11 +118,13 @@ foreach {domain chain_count} $scan_chains {
         set flops [lrange $ordered $start [expr {$start + $length - 1}]]
         incr start $length
 
-        # Move a synchronizer first stage off the chain end
+        # Move a synchronizer first stage or a spare flop off the chain end, so
+        # that no scan output follows a crossing or a register with its D tied
         set last [expr {$length - 1}]
-        for {set k $last} {$k >= 0 && [lindex $flops $k] in $first_stages} {incr k -1} {}
+        for {set k $last} {$k >= 0 && ([lindex $flops $k] in $first_stages
+            || [string match "${spare_prefix}_*" [[lindex $flops $k] getName]])} {incr k -1} {}
         if {$k < 0} {
-            error "scan: chain $chain_index holds only synchronizer first stages"
+            error "scan: chain $chain_index holds only synchronizer first stages and spare flops"
         }
         if {$k != $last} {
             set swap [lindex $flops $k]

@@ -66,6 +66,58 @@ set scan_band_height 10.8
 set scan_buffer BUFx4_ASAP7_75t_L
 set scan_out_buffer BUFx2_ASAP7_75t_L
 
+# Spare cells for metal-only fixes
+# Clusters of spare gates and scan flops with their own tie cells, named
+# spare_<cluster>_<kind>. Gates are given as kind, master and count; every
+# cluster also holds the flops and one tie-low and one tie-high cell.
+set spare_prefix spare
+set spare_gates {
+    inv INVx2_ASAP7_75t_L 3
+    buf BUFx2_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L 2
+    nor2 NOR2x1_ASAP7_75t_L 2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    oai22 OAI22x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flops_per_cluster 2
+set spare_tie_lo TIELOx1_ASAP7_75t_L
+set spare_tie_lo_pin L
+set spare_tie_hi TIEHIx1_ASAP7_75t_L
+set spare_tie_hi_pin H
+# A cluster at the registers of each unit that a fix would touch: name, clock
+# domain of its flops and instance-name prefixes. The APB cluster's flops are
+# on pclk, every other cluster's on clk.
+set spare_units {
+    {apb pclk {u_apb.}}
+    {ctrl clk {u_ctrl.}}
+    {anchor_in clk {u_anchor.}}
+    {resid_in clk {u_cov.u_resid.write_}}
+    {resid_ctrl clk {u_cov.u_resid.state u_cov.u_resid.beat u_cov.u_resid.group u_cov.u_resid.last_group
+        u_cov.u_resid.full u_cov.u_resid.fill_buffer u_cov.u_resid.tags u_cov.u_resid.odd_count u_cov.u_resid.ready}}
+    {lane0 clk {u_interp.u_lane0.}}
+    {lane1 clk {u_interp.u_lane1.}}
+    {lane2 clk {u_interp.u_lane2.}}
+    {lane3 clk {u_interp.u_lane3.}}
+    {matrix_out clk {u_matrix_out.}}
+    {cov_lane0 clk {u_cov.u_engine.g_lane[0].}}
+    {cov_lane1 clk {u_cov.u_engine.g_lane[1].}}
+    {cov_lane2 clk {u_cov.u_engine.g_lane[2].}}
+    {cov_lane3 clk {u_cov.u_engine.g_lane[3].}}
+    {cov_lane4 clk {u_cov.u_engine.g_lane[4].}}
+    {cov_lane5 clk {u_cov.u_engine.g_lane[5].}}
+    {smoother clk {u_cov.u_smoother.}}
+    {cov_out clk {u_cov.u_cov_out.}}
+}
+# Add clusters until every sampled row position lies within this distance
+# (straight line, um) of a cell of each kind, which keeps 30 um over all row
+# positions: samples lie 1 um apart along every fourth row, with the row ends.
+set spare_reach 29.2
+set spare_sample_step 1.0
+set spare_sample_rows 4
+set spare_candidate_step 6.0
+
 # Placement
 set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}

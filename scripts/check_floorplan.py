@@ -10,6 +10,7 @@ import tomllib
 from collections import defaultdict, deque
 
 EDGE_SLACK_UM = 0.5
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -513,21 +514,23 @@ class Floorplan:
             last = flops[-1] if flops else None
             if last and fnmatch.fnmatchcase(last, first_stage_pattern):
                 faults.append("chain %d ends on the synchronizer stage %s" % (index, last))
-            chains.append((index, domain, len(flops)))
+            chains.append((index, domain, len(flops), sum(1 for flop in flops if flop.startswith(SPARE_PREFIX))))
         lengths = defaultdict(list)
-        for index, domain, length in chains:
+        for index, domain, length, _ in chains:
             lengths[domain].append(length)
         for domain, values in lengths.items():
             if max(values) - min(values) > max(2, max(values) // 20):
                 faults.append("chains on %s range from %d to %d flops" % (domain, min(values), max(values)))
         scan_total = sum(1 for component in components.values() if fnmatch.fnmatchcase(component["master"], scan_cells))
-        on_chains = sum(length for _, _, length in chains)
+        on_chains = sum(length for _, _, length, _ in chains)
+        spares = sum(spare for _, _, _, spare in chains)
         if on_chains != scan_total:
             faults.append("%d scan flops, %d on chains" % (scan_total, on_chains))
         summary = "; ".join("%d chains on %s of %d to %d flops" % (len(values), domain, min(values), max(values))
                             for domain, values in lengths.items())
         self.report("scan chains", not faults and len(chains) == len(expected),
-                    "%d of %d chains connected, %s" % (len(chains), len(expected), summary) if not faults
+                    "%d of %d chains connected, %s; %d flops on them, of which %d spare flops"
+                    % (len(chains), len(expected), summary, on_chains, spares) if not faults
                     else "%d faults, such as %s" % (len(faults), "; ".join(faults[:4])))
 
     def check_layers(self):

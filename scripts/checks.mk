@@ -12,6 +12,7 @@ checked_layout = $(firstword $(wildcard $(LAYOUT_BUILD)/final/$(1)) $(LAYOUT_BUI
 SCAN_NETLIST ?= $(call checked_layout,chest.v)
 XCHECK_NETLIST ?= $(call checked_layout,chest.v)
 UTIL_DEF ?= $(call checked_layout,chest.def)
+SPARE_DEF ?= $(call checked_layout,chest.def)
 # The slack report's database follows the outline's build folder. It is
 # passed to its recipe alone and never exported, so that a check started from
 # another outline's recipe (a sign-off fault, or the own checks of make
@@ -45,6 +46,12 @@ xcheck:
 # Report the utilization and the Vt mix
 util-vt:
 	python3 scripts/util_vt.py --def $(UTIL_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+
+# Report the spare cells and check their ties, clocks, chains and reach
+spare-report:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/spare_report.py --def $(SPARE_DEF) --lef $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) \
+	    --tsv $(CHECK_DIR)/spares.tsv
 
 # Report the worst slack of the accumulator loops and the detector ports
 slack-report:
@@ -87,4 +94,4 @@ views-check:
 	if [ $$status -ne 0 ]; then echo "views_check: FAIL"; exit 1; fi; \
 	echo "views_check: PASS"
 
-.PHONY: scan-flush xcheck util-vt slack-report views-check
+.PHONY: scan-flush xcheck util-vt spare-report slack-report views-check

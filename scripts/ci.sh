@@ -42,11 +42,15 @@ step early signoff run signoff/chest.toml --early build/place/chest.def --out bu
 # Hold the placed design to the floorplan and scan targets
 step floorplan make check-floorplan
 
+# Report the spare cells and their reach on the placed design
+step spares make spare-report
+
 # Take the compact outline through placement from the same synthesis, and
 # hold it to its constraints, taps and floorplan targets
 step compact-placement make place OUTLINE=compact
 step compact-early signoff run signoff/chest_compact.toml --early build/compact/place/chest.def --out build/signoff/ci_compact_early
 step compact-floorplan make check-floorplan OUTLINE=compact
+step compact-spares make spare-report OUTLINE=compact
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then

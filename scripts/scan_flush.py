@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_")
 BUFFER = re.compile(r"^(CK)?(BUF|HB)\w+_ASAP7_75t_")
 INVERTER = re.compile(r"^(CK)?INV\w+_ASAP7_75t_")
 CLOCK_PORTS = ("clk", "pclk")
+SPARE_PREFIX = "spare_"
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_flush_tb.sv")
 
 
@@ -91,7 +92,8 @@ def trace(netlist, chain_count):
         clocks = {clock_port(netlist, flop) for flop in flops}
         if len(clocks) != 1:
             raise TraceError("chain %d mixes the clocks %s" % (index, " and ".join(sorted(clocks))))
-        chains.append({"length": len(flops), "invert": inversions % 2, "clock": clocks.pop()})
+        chains.append({"length": len(flops), "invert": inversions % 2, "clock": clocks.pop(),
+                       "spares": sum(1 for flop in flops if flop.startswith(SPARE_PREFIX))})
 
     scan_flops = [name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)]
     left_off = [name for name in scan_flops if name not in on_chains]
@@ -138,10 +140,10 @@ def main():
     except (TraceError, ValueError) as error:
         sys.exit("scan_flush: FAIL, %s" % error)
     for index, chain in enumerate(chains):
-        print("scan_flush: chain %2d on %-4s %4d flops, scan_out %s" % (
-            index, chain["clock"], chain["length"], "inverted" if chain["invert"] else "in phase"))
-    print("scan_flush: %d chains, %d flops, traced in %.0f s" % (
-        len(chains), sum(chain["length"] for chain in chains), time.time() - start))
+        print("scan_flush: chain %2d on %-4s %4d flops, %2d of them spare, scan_out %s" % (
+            index, chain["clock"], chain["length"], chain["spares"], "inverted" if chain["invert"] else "in phase"))
+    print("scan_flush: %d chains, %d flops, %d of them spare flops, traced in %.0f s" % (
+        len(chains), sum(chain["length"] for chain in chains), sum(chain["spares"] for chain in chains), time.time() - start))
 
     # Simulate the flush
     package = os.path.join(args.run_dir, "scan_chains.sv")

@@ -11,6 +11,7 @@ from check_floorplan import CheckError, read_def, read_lefs
 
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
 PHYSICAL = ("WELLTAP", "SPACER", "ENDCAP")
+SPARE_PREFIX = "spare_"
 
 
 def main():
@@ -44,10 +45,12 @@ def main():
     right = max(x + width for _, x, _, width in design["rows"])
     core = (right - left) * (heights[-1] + pitch - heights[0]) / dbu ** 2
 
-    # Add up the areas and count the cells by flavour
+    # Add up the areas and count the cells by flavour, the spare cells apart
     areas = Counter()
     flavours = Counter()
-    for component in design["components"].values():
+    functional_flavours = Counter()
+    counts = Counter()
+    for name, component in design["components"].items():
         master = lef[component["master"]]
         area = master["width"] * master["height"]
         if master["class"].startswith("BLOCK"):
@@ -57,9 +60,15 @@ def main():
         elif any(word in master["class"] for word in PHYSICAL):
             areas["taps"] += area
         else:
+            group = "spare" if name.startswith(SPARE_PREFIX) else "functional"
             areas["standard cells"] += area
+            areas[group] += area
+            counts[group] += 1
             suffix = re.search(r"_ASAP7_75t_([A-Z]+)$", component["master"])
-            flavours[FLAVOURS.get(suffix.group(1), "other") if suffix else "other"] += 1
+            flavour = FLAVOURS.get(suffix.group(1), "other") if suffix else "other"
+            flavours[flavour] += 1
+            if group == "functional":
+                functional_flavours[flavour] += 1
     cells = sum(flavours.values())
     if cells == 0:
         sys.exit("util_vt: FAIL, no standard cells in %s" % args.def_path)
@@ -70,12 +79,21 @@ def main():
     print("util_vt: core %.0f um2, rows %.1f by %.1f um" % (core, (right - left) / dbu, (heights[-1] + pitch - heights[0]) / dbu))
     for kind in ("standard cells", "taps", "macros", "fill"):
         print("util_vt: %-15s %9.0f um2" % (kind, areas[kind]))
+        if kind == "standard cells":
+            for group in ("functional", "spare"):
+                print("util_vt:   %-13s %9.0f um2 %7d cells" % (group, areas[group], counts[group]))
     print("util_vt: utilization %.1f%% of the core (standard cells, taps and macros; fill left out)" % (100 * used / core))
-    print("util_vt: %-7s %7s %7s" % ("flavour", "cells", "share"))
+    functional = max(counts["functional"], 1)
+    print("util_vt: %-7s %7s %7s  %10s %7s" % ("flavour", "cells", "share", "functional", "share"))
     for flavour in ("LVT", "SLVT", "RVT", "other"):
         if flavours[flavour] or flavour in ("LVT", "SLVT"):
-            print("util_vt: %-7s %7d %6.1f%%" % (flavour, flavours[flavour], 100 * flavours[flavour] / cells))
+            print("util_vt: %-7s %7d %6.1f%%  %10d %6.1f%%" % (
+                flavour, flavours[flavour], 100 * flavours[flavour] / cells,
+                functional_flavours[flavour], 100 * functional_flavours[flavour] / functional))
+    print("util_vt: SLVT is %.1f%% of the %d functional cells alone"
+          % (100 * functional_flavours["SLVT"] / functional, counts["functional"]))
 
+    # Judge the SLVT share over all cells, spares included
     share = 100 * flavours["SLVT"] / cells
     if share > args.slvt_limit:
         sys.exit("util_vt: FAIL, SLVT is %.1f%% of %d cells, above %.0f%%" % (share, cells, args.slvt_limit))

@@ -145,6 +145,13 @@ says = "views_check: FAIL"
 needs = ["$views/chest.v", "$views/chest.spef", "$views/chest_func.sdc", "$views/chest_shift.sdc", "$views/chest_views_timing.rpt",
          "$views/chest.lef", "$views/chest_ss.lib", "$views/chest_ff.lib", "build/final/chest.def"]
 
+[[fault]]
+name = "spare_clock_tied"
+build = "python3 tests/faults/spare_clock_tied.py build/final/chest.def"
+command = "make spare-report"
+says = "spare_report: FAIL"
+needs = ["build/final/chest.def"]
+
 # Frozen outline
 [[goal]]
 figure = "die_width_um"

@@ -142,6 +142,13 @@ says = "slack_report: FAIL, no database"
 needs = ["$build/final/chest.odb", "$build/final/chest.spef"]
 
 [[fault]]
+name = "spare_clock_tied"
+build = "python3 tests/faults/spare_clock_tied.py $build/final/chest.def"
+command = "make spare-report OUTLINE=compact LAYOUT_BUILD=$build"
+says = "spare_report: FAIL"
+needs = ["$build/final/chest.def"]
+
+[[fault]]
 name = "port_delays_dropped"
 build = "python3 tests/faults/port_delays_dropped.py $views/chest_func.sdc"
 command = "make views-check OUTLINE=compact LAYOUT_BUILD=$build VIEWS_DIR=$views"
