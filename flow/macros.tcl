@@ -95,6 +95,18 @@ foreach channel $south_channels {
     set top [expr {$core_y0 + $tall_height}]
     create_blockage -soft -region [list $x0 [expr {$top - $macro_mouth_depth}] $x1 $top]
 }
+# Thin the logic at the closed ends of the channels, where the SRAM pins of
+# both sides meet, when the outline asks for it
+if {$macro_closed_end_depth > 0.0} {
+    foreach channel $south_channels {
+        lassign $channel x0 x1
+        create_blockage -soft -region [list $x0 $core_y0 $x1 [expr {$core_y0 + $macro_closed_end_depth}]]
+    }
+    foreach channel $north_channels {
+        lassign $channel x0 x1
+        create_blockage -soft -region [list $x0 [expr {$core_y1 - $macro_closed_end_depth}] $x1 $core_y1]
+    }
+}
 foreach channel $middle_channels {
     lassign $channel x0 x1
     set top [expr {$middle_y + $short_height}]

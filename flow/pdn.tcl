@@ -89,7 +89,11 @@ proc unserved_row_ends {reach} {
     }
     set straps [m9_straps]
     set unserved {}
-    foreach end [dict keys $ends] {
+    # Take the outermost ends first on each side, so that a strap placed for an
+    # end further in cannot take the only room left for one further out
+    set west [lsort -real -increasing -index 1 [lsearch -all -inline -index 0 [dict keys $ends] west]]
+    set east [lsort -real -decreasing -index 1 [lsearch -all -inline -index 0 [dict keys $ends] east]]
+    foreach end [concat $west $east] {
         lassign $end side x
         foreach net [list $pdn_power_net $pdn_ground_net] {
             set served 0
@@ -115,20 +119,34 @@ proc unserved_row_ends {reach} {
 # Place a strap for each unserved row end, as near the end inside the row as
 # it can stand clear of every other M9 strap by the given gap
 proc end_straps {unserved reach gap} {
-    global pdn_end_strap_width
+    global pdn_end_strap_width core_x1
     set width $pdn_end_strap_width
     set taken [lmap strap [m9_straps] {lrange $strap 1 2}]
     set added {}
     foreach end $unserved {
         lassign $end side x net
         set step [expr {$side eq "west" ? 1.0 : -1.0}]
+
+        # Skip an end that a strap added for a nearby end already serves
+        set served 0
+        foreach {other centre} $added {
+            set inward [expr {$step * ($centre - $x)}]
+            if {$other eq $net && $inward >= 0.0 && $inward <= $reach} {
+                set served 1
+            }
+        }
+        if {$served} {
+            puts [format "pdn: %s row end at %.2f um is served by a %s strap added for another end" $side $x $net]
+            continue
+        }
         set placed 0
         # Search inward in steps of 20 nm
         for {set offset [expr {$width / 2.0 + 0.05}]} {$offset <= $reach} {set offset [expr {$offset + 0.02}]} {
             set centre [expr {$x + $step * $offset}]
             set x0 [expr {$centre - $width / 2.0}]
             set x1 [expr {$centre + $width / 2.0}]
-            set clear 1
+            # The grid generator wants the centre plus the whole width inside the core
+            set clear [expr {$centre + $width <= $core_x1}]
             foreach box $taken {
                 lassign $box other0 other1
                 if {$x1 + $gap > $other0 && $x0 - $gap < $other1} {

@@ -17,6 +17,7 @@ set macro_pair_gap 4.32
 # Step macros by 8 rows, which keeps their pins on the M4 tracks too
 set macro_step_y 2.16
 set macro_mouth_depth 4.32
+set macro_closed_end_depth 0.0
 set macro_north {u_anchor.u_a0.u_macro u_anchor.u_a1.u_macro u_anchor.u_a2.u_macro u_anchor.u_a3.u_macro}
 set macro_south {u_cov.u_smoother.u_s0.u_macro u_cov.u_smoother.u_s1.u_macro u_cov.u_smoother.u_s2.u_macro u_cov.u_smoother.u_s3.u_macro}
 set macro_middle {u_cov.u_resid.u_r0.u_macro u_cov.u_resid.u_r1.u_macro}

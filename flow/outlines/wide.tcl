@@ -19,6 +19,9 @@ set macro_channels {north {20.0 20.0} middle {20.0} south {20.0 20.0}}
 # Least width of the east strip beside the smoother row, for the covariance
 # output stage
 set macro_east_strip 25.0
+# Keep the placer off the closed south end of the S2 and S3 channel, where
+# the global route went over its reserve with the spare cells in
+set macro_closed_end_depth 10.8
 
 # Pins
 # Each group is an edge, a span along it as fractions of the edge, and port
@@ -34,13 +37,13 @@ set pin_groups {
 
 # Power grid
 # Straps at a 10.8 um pitch, stacks two cuts wide to the rails and four to
-# the macros' supply pins
+# the macros' supply pins, and a strap of each net within 3.0 um of every row
+# end, where the drop map of the first layout had its worst pins
 set pdn_strap_m8 {width 1.2 pitch 10.8 offset 2.7}
 set pdn_strap_m9 {width 0.8 pitch 10.8 offset 2.7}
 set pdn_stack_columns 2
 set pdn_macro_stack_columns 4
-# No straps at the row ends beyond the regular pitch
-set pdn_end_strap_reach {}
+set pdn_end_strap_reach 3.0
 set pdn_end_strap_width 0.4
 set pdn_end_strap_gap 0.7
 
