@@ -92,7 +92,8 @@ hold_scan_enable 0
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 hold_scan_enable 1
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+# Keep hold buffers off paths that would fall under the setup floor
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_floor
 puts "eco: repaired after [expr {[clock seconds] - $stage_start}] s"
 
 # Place only the new and resized cells, with all others held where they are

@@ -180,10 +180,15 @@ set route_end_iteration 64
 set eco_slew_margin 5
 set eco_cap_margin 5
 set eco_setup_margin 2.0
-set eco_hold_margin 2.0
-# Repair hold on the routed database only below this slack. An outline's
-# setup may raise it to keep a hold margin for the next level's timing.
-set eco_hold_aim 0.0
+# Repair hold on the routed database wherever it is under 11 ps, up to 11 ps.
+# Hold inside the block reads 4 to 6 ps worse in the SoC's flat timing, so
+# sign-off must keep +10 ps at FF, and sign-off read up to 0.7 ps less than
+# the flow's extraction.
+set eco_hold_aim 11.0
+set eco_hold_margin 11.0
+# Hold repair on the routed database took a wide layout's setup from +16.6
+# to +5.2 ps, with a hold buffer on an input path that is also its slowest
+set eco_hold_setup_floor 10.0
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -48,12 +48,3 @@ set pdn_end_strap_gap 0.7
 # Floorplan check
 set check_utilization_band {-0.03 0.08}
 set check_aspect_band {0.95 1.03}
-
-# Closure
-# Repair hold on the routed database wherever it is under 8 ps, up to 9 ps,
-# so that sign-off keeps at least the wide die's +6.8 ps at FF. The first
-# compact layout ended at +5.3 ps in the flow's extraction, with the hold
-# repair's 10 ps margin spent between the global routes' estimate and the
-# routed wires.
-set eco_hold_aim 8.0
-set eco_hold_margin 9.0
