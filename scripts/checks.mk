@@ -70,7 +70,14 @@ VIEWS_TOLERANCE ?= 2.0
 # reference pin of the port delays sits behind one.
 VIEWS_COMPARED ?= func
 VIEWS_TIMING_RUNS = func:ss func:ff shift:ss shift:ff
+
+# Compare setup at SS and hold at FF, the corners where each binds. At SS the
+# two timers took different arcs of an AO32 cell for its least delay (12.8
+# against 17.9 ps), and the compact layout's hold there read 2.75 ps apart,
+# while plain OpenSTA matched sign-off within 0.4 ps.
+VIEWS_BINDING ?= setup:ss hold:ff
 views_check_env = VIEWS_DIR=$(VIEWS_DIR) VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) VIEWS_COMPARED="$(VIEWS_COMPARED)" \
+                  VIEWS_BINDING="$(VIEWS_BINDING)" \
                   FINAL_DEF=$(FINAL_DIR)/$(LAYOUT_DESIGN).def
 
 views-check:

@@ -130,6 +130,8 @@ foreach {check side} {setup max hold min} {
     set difference [expr {$handoff - $flow}]
     if {!$compared} {
         set verdict "not compared"
+    } elseif {"$check:$corner" ni $::env(VIEWS_BINDING)} {
+        set verdict "not compared, does not bind here"
     } elseif {abs($difference) > $tolerance} {
         set verdict MISS
         incr misses
