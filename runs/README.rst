@@ -36,6 +36,15 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 18  compact Straps at the row ends, ECO hold aim      GDS       +14.1 ps   0          +10.7 ps   0        0     6,254
 19  wide    Release 1.1, from a clean clone           GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
 19  compact Release 1.1, from a clean clone           GDS       +14.1 ps   0          +10.7 ps   0        0     6,254
+20  wide    Release 1.1 rebuilt, first drop map       GDS       +17.6 ps   0          +6.5 ps    0        0     6,254
+21  wide    Spare cells on release 1.1's grid         gl. route +15.7 ps   0          +10.0 ps   3        n/a   6,254
+22  compact Spare cells, ECO hold aim 11 ps           GDS       +17.5 ps   0          +11.1 ps   0        0     6,254
+23  wide    Row-end straps, spares, ECO hold aim      GDS       +5.2 ps    0          +11.1 ps   0        0     6,254
+24  wide    Spares reach each kind, setup floor       gl. route +4.7 ps    0          +10.0 ps   3        n/a   6,254
+24  compact Spares reach each kind, setup floor       GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
+25  wide    Soft blockage at closed channel ends      gl. route +12.3 ps   0          +10.0 ps   0        n/a   6,254
+26  wide    Tie nets renamed, signed off              GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
+26  compact Tie nets renamed, signed off              GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -57,12 +66,16 @@ Records:
 - ``08_compact_signoff.rst``: the whole sign-off of run 18 and its own checks
 - ``09_release_1_1.rst``: release 1.1 (run 19), both outlines from a clean
   clone, their sign-off and release verdicts, and the failed first attempt
+- ``10_respin.rst``: the integration re-spin (runs 20 to 26): the wide
+  outline's first and final drop maps and its row-end straps, the spare
+  cells and their report, the hold repair on the routed wires and its cost,
+  the runs that stopped, and the views check's corners
 
-``signoff.csv`` holds the main figures of the whole sign-off of run 11. It
-is written by ``signoff run signoff/chest.toml --record``, and each later
-sign-off compares its figures with it. Its ``chest_compact`` rows hold the
-compact outline's figures from the whole sign-off of run 18, written by
-``signoff run signoff/chest_compact.toml --record``. ``layout.png`` is the
-final layout of run 11 and ``layout_compact.png`` that of run 18, both drawn
-by ``flow/image.py``; the release builds of run 19 are equal to them.
-``compact/`` holds the pictures of the compact outline's records.
+``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
+both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
+--record`` and the ``chest_compact`` rows from ``signoff run
+signoff/chest_compact.toml --record``. Each later sign-off compares its
+figures with them. ``layout.png`` and ``layout_compact.png`` are the final
+layouts of run 26, drawn by ``flow/image.py``. ``wide/`` holds the wide
+outline's drop maps (run 20 first, run 26 final) and ``compact/`` the
+pictures of the compact outline's records.

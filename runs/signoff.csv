@@ -1,32 +1,32 @@
 name,figure,value
 chest,bench_slot_cycles,21708
 chest,bench_symbol_cycles,15741
-chest,cell_area_um2,8366.25
+chest,cell_area_um2,8675.23
 chest,core_area_um2,59204.1
 chest,die_area_um2,63502.1
 chest,die_aspect,1.2
 chest,excepted_endpoints,126
 chest,exceptions,23
-chest,hold_slack_ns,0.006789
+chest,hold_slack_ns,0.011709
 chest,max_delays_ns,15.6276
 chest,period_ns,0.8138
-chest,power_mw,99.3885
-chest,setup_slack_ns,0.018859
+chest,power_mw,99.9492
+chest,setup_slack_ns,0.017004
 chest,synth_cells,40039
-chest,timed_endpoints,45106
-chest,wire_length_um,537202
+chest,timed_endpoints,45274
+chest,wire_length_um,549903
 chest_compact,bench_slot_cycles,21708
 chest_compact,bench_symbol_cycles,15741
-chest_compact,cell_area_um2,8398.72
+chest_compact,cell_area_um2,8518.29
 chest_compact,core_area_um2,40864.2
 chest_compact,die_area_um2,52595.4
 chest_compact,excepted_endpoints,126
 chest_compact,exceptions,23
-chest_compact,hold_slack_ns,0.009992
+chest_compact,hold_slack_ns,0.010466
 chest_compact,max_delays_ns,15.6276
 chest_compact,period_ns,0.8138
-chest_compact,power_mw,100.147
-chest_compact,setup_slack_ns,0.01632
+chest_compact,power_mw,99.542
+chest_compact,setup_slack_ns,0.01946
 chest_compact,synth_cells,40039
-chest_compact,timed_endpoints,45106
-chest_compact,wire_length_um,518876
+chest_compact,timed_endpoints,45242
+chest_compact,wire_length_um,514263
