@@ -217,3 +217,56 @@ to 16 below are that review's. Runs and records are in ``runs/``.
      - Figures restated in the plan.
      - The compact floorplan script's printed rows (north and south rows
        179.59 um with halos, east strip 40.41 um) in ``runs/06_compact_floorplan.rst``
+
+Review of the integration re-spin
+---------------------------------
+
+The plan's section Integration re-spin (drop, hold margin and spare cells
+for release 1.2) was reviewed where the re-spin meets the flow, scan, the
+clock tree, the sign-off checks and the budgets. Findings 17 to 20 below are
+that review's. The runs are in ``runs/10_respin.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17. Spare flops with their clock pins tied and kept off the tree are
+       unclocked registers, about 70 of them, and fail sign-off's
+       constraint check in every mode and corner.
+     - serious
+     - Each spare flop's clock pin goes on its domain's port net before the
+       tree is built, so the tree takes it as a leaf. Its D is tied low.
+     - Run 26, both outlines: sign-off's ``constrained`` (no register clock
+       pin without a clock) and ``slack`` checks in both modes, and the
+       spare report's clock trace of each spare flop to its port
+   * - 18. Spare flops kept off the chains fail the floorplan check, which
+       compares all scan flops with those on chains.
+     - serious
+     - The stitching takes the spare flops with the others, by location, so
+       each lies on the nearest chain of its domain and the balance includes
+       it; no chain ends on one. The checks count spares apart.
+     - Run 26, both outlines: the floorplan check (84 and 68 spare flops on
+       17 chains) and the scan flush of every chain, in CI and in the
+       sign-off's own checks
+   * - 19. A register added by a later metal-only fix would be off the chains,
+       and the nearest clock leaf to an APB fix could be a ``clk`` leaf,
+       which would put the new register in the wrong domain.
+     - serious
+     - Spare flops are clocked by their own domain from the start, ``pclk``
+       in the cluster at the APB registers, and are already on a chain of
+       that domain, so a fix connects only D and Q.
+     - Run 26: the spare report's table of clusters, domains, chains and
+       clock nets, and the spare list in the integration notes
+   * - 20. The hold settings missed +10.0 ps: the compact outline's aim gave
+       +9.99 ps in sign-off (+10.71 ps in the flow's extraction), and the
+       wide outline had no aim (+6.8 ps).
+     - minor
+     - Both outlines repair hold on the routed database below 11 ps, up to
+       11 ps, which keeps the 0.7 ps spread between the flow and sign-off
+       above +10.0 ps. The repair may not take setup under 10 ps.
+     - Run 26: sign-off's least hold slack at FF, +11.7 ps (wide) and
+       +10.5 ps (compact)

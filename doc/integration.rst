@@ -7,8 +7,9 @@ design: the wide die of 276.048 x 230.040 um, and the compact die of
 instances, one per carrier. Each instance sits between the channel estimator
 on its west side and the MIMO detector on its east side, with APB, clocks,
 resets and scan on its north edge. The figures up to the section Compact
-outline are the wide die's and come from release 1.0, whose run record in
-``runs/`` names the commit and the sign-off run that gave them.
+outline are the wide die's and come from release 1.2 (run 26 of ``runs/``,
+whose records name the commit and the sign-off run that gave them). Both
+outlines hold spare cells for metal-only fixes (section Spare cells).
 
 Hand-off views
 --------------
@@ -45,13 +46,15 @@ constraints without ``set_driving_cell``, so that the integrating level
 supplies its own drivers.
 
 In ``make views-check`` on the release layout, the handed-over files gave the
-flow's worst slack in OpenSTA within 0.4 ps (setup +17.65 ps at SS, hold
-+6.49 ps at FF, func mode). The readback placed one instance in a die of its
-own. It found the macro 276.048 x 230.040 um, 1,040 signal pins for 1,040
-netlist ports plus VDD and VSS, and the pins on M4 (548), M5 (79), M6 (364)
-and M7 (49). Every arc that it sampled was faster at FF than at SS, for
-example a clock-to-output of 417.5 ps at SS and 260.0 ps at FF on
-``m_cov_tvalid``. Shift mode is read in that check but its slack is not
+flow's worst slack in OpenSTA within 0.9 ps (setup +17.86 ps against
++17.10 ps at SS, hold +12.67 ps against +11.83 ps at FF, func mode). The
+check compares setup at SS and hold at FF, where each binds; at the other
+corner the flow's timer and OpenSTA can differ by a few ps on single arcs.
+The readback placed one instance in a die of its own. It found the macro
+276.048 x 230.040 um, 1,040 signal pins for 1,040 netlist ports plus VDD and
+VSS, and the pins on M4 (558), M5 (77), M6 (354) and M7 (51). Every arc that
+it sampled was faster at FF than at SS, for example a clock-to-output of
+390.7 ps at SS and 242.6 ps at FF on ``m_cov_tvalid``. Shift mode is read in that check but its slack is not
 compared, because plain OpenSTA passes no rising edge through the kit's clock
 gate while SE is held at 1. Sign-off times shift mode with a corrected model
 of that cell.
@@ -76,15 +79,16 @@ registers, on the release layout:
 ====== ======= ============== ======================== =======================
 Clock  Corner  Mean arrival   Port registers off mean  Registers
 ====== ======= ============== ======================== =======================
-clk    SS      308.6 ps       10.7 ps at most          9,730 and 10 SRAMs
-clk    TT      235.7 ps       8.6 ps at most
-clk    FF      195.2 ps       8.1 ps at most
-pclk   SS      77.2 ps        1.0 ps at most           48
-pclk   FF      44.4 ps        0.9 ps at most
+clk    SS      304.6 ps       7.8 ps at most           9,812 and 10 SRAMs
+clk    TT      230.4 ps       4.7 ps at most
+clk    FF      188.8 ps       5.7 ps at most
+pclk   SS      81.9 ps        0.4 ps at most           50
+pclk   FF      47.7 ps        0.3 ps at most
 ====== ======= ============== ======================== =======================
 
-The SRAM clock pins are clocked 40 to 90 ps ahead of the registers' mean at
-SS, which gives their inputs hold margin.
+The registers include the spare flops (82 on ``clk``, 2 on ``pclk``). The
+SRAM clock pins are clocked 40 to 90 ps ahead of the registers' mean at SS,
+which gives their inputs hold margin.
 
 Port timing
 -----------
@@ -113,22 +117,25 @@ wires):
 =============================== ================== ================
 Ports                           Hold slack at FF   Setup slack at SS
 =============================== ================== ================
-Anchor inputs (``s_anchor_*``)  +17.1 ps           +30.4 ps
-Residual inputs (``s_resid_*``) +14.5 ps           +25.7 ps
-TREADY outputs to the estimator +70.8 ps           +157.0 ps
-Detector inputs (TREADY)        +13.8 ps           +17.6 ps
-Detector outputs                +25.1 ps           +64.5 ps
-APB inputs                      +13.9 ps           +1,329.1 ps
-APB outputs                     +34.0 ps           +1,329.1 ps
-Scan inputs                     +6.5 ps            +455.7 ps
-Scan outputs                    +25.8 ps           +159.7 ps
+Anchor inputs (``s_anchor_*``)  +22.2 ps           +67.7 ps
+Residual inputs (``s_resid_*``) +22.1 ps           +23.6 ps
+TREADY outputs to the estimator +87.7 ps           +132.0 ps
+Detector inputs (TREADY)        +11.8 ps           +17.1 ps
+Detector outputs                +22.1 ps           +57.3 ps
+APB inputs                      +16.8 ps           +1,302.4 ps
+APB outputs                     +42.5 ps           +1,302.4 ps
+Scan inputs                     +20.6 ps           +467.2 ps
+Scan outputs                    +30.3 ps           +163.7 ps
 =============================== ================== ================
 
-The block's least hold slack in sign-off, +6.8 ps at FF, is on
-``scan_in[16]`` into the first flop of chain 16, and the least between two of
-the block's registers is +7.9 ps. ``rst_n`` has no hold check, because it is asynchronous
-and reaches only the reset synchronizers. Confirm the margin at your own
-launch registers by timing the block with its views, or flat inside the SoC.
+The block's least hold slack in sign-off is +11.7 ps at FF, on
+``m_cov_tready`` into ``u_cov.u_cov_out.out_data[136]``. Hold inside a
+block can read 4 to 6 ps worse in the SoC's flat timing than alone, which
+leaves the SoC at least 5.7 ps; release 1.1 had +6.8 ps, which left as
+little as 0.8 ps. The ECO stage repaired every end under 11 ps on the routed
+wires for it. ``rst_n`` has no hold check, because it is asynchronous and
+reaches only the reset synchronizers. Confirm the margin at your own launch
+registers by timing the block with its views, or flat inside the SoC.
 
 The east outputs leave straight from registers next to the pins, and each
 TREADY input drives only the output stage, because the detector feeds its
@@ -189,23 +196,35 @@ Grid                    Layer   Width          Pitch    Notes
 Rails                   M1, M2  0.018 um       one row  On every cell row
 Straps, supply pins     M9      0.8 um         10.8 um  Vertical, VDD and VSS alternate
                                                         5.4 um apart
+Row-end straps, VDD     M9      0.4 um         none     At 4.57, 40.73, 54.31, 94.73,
+                                                        95.84, 146.09, 187.64, 200.12
+                                                        and 271.32 um from the die's
+                                                        west edge; supply pins too
+Row-end straps, VSS     M9      0.4 um         none     At 41.85, 53.19, 56.94, 96.96,
+                                                        108.31, 132.54, 144.99, 186.53,
+                                                        199.02, 240.52 and 270.22 um
 Ring                    M8, M9  1.0 um         none     1.0 um apart, 1.0 um off the core
 Macro straps            M8      1.2 um         10.8 um  Horizontal, over the SRAMs only
 ======================= ======= ============== ======== =================================
 
-The static drop limit is 3% per rail at the typical corner. Sign-off measured
-it on the release layout at the workload's power (99.4 mW, of which 69.5 mW is
-the SRAMs' stated power), with every M9 strap held at the ideal supply:
+The row-end straps stand within 3.0 um of every end of a cell row that the
+regular pitch leaves far from a stack of that net, at the macros' halos and
+the core's edges. The static drop limit is 3% per rail at the typical
+corner, shared between the block and the SoC. Sign-off measured the block's
+own drop on the release layout at the workload's power (99.95 mW, of which
+69.5 mW is the SRAMs' stated power), with every M9 pin shape held at the
+ideal supply:
 
 ====== ============== =============== ==============================
 Rail   Block's drop   Of the 3% limit Left for the SoC's grid
 ====== ============== =============== ==============================
-VDD    15.1 mV        2.15%           0.85% (6.0 mV)
-VSS    18.9 mV        2.70%           0.30% (2.1 mV)
+VDD    7.63 mV        1.09%           1.91% (13.4 mV)
+VSS    5.67 mV        0.81%           2.19% (15.3 mV)
 ====== ============== =============== ==============================
 
-The SoC's bumps and grid add their own drop on top of the block's, so the
-3% must be shared between the levels, and on VSS little of it is left. The
+The worst pins are the residual SRAMs' own supply pins (R1 on VDD, R0 on
+VSS). Release 1.1 took 2.15% and 2.70%, which left the SoC 0.85% and 0.30%.
+The SoC's bumps and grid add their own drop on top of the block's. The
 SRAMs have only a typical timing view, and their power is taken as 4 mW for
 each 256x256 and 1.5 mW for each 64x256, so the power and drop figures are
 estimates.
@@ -225,22 +244,93 @@ Port                    Use
 ``scan_out[16]``
 ======================= ==========================================================
 
-======== ======= ======= =========================
+======== ======= ======= ==========================
 Chains   Clock   Flops   Output
-======== ======= ======= =========================
-0 to 15  clk     608     In phase with the input
-16       pclk    44      In phase with the input
-======== ======= ======= =========================
+======== ======= ======= ==========================
+0 and 1  clk     614     In phase with the input
+2 to 15  clk     613     Inverted
+16       pclk    46      In phase with the input
+======== ======= ======= ==========================
 
-To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks at
-100 MHz, 608 cycles to load or unload every chain. To capture, set
-``scan_en`` to 0 with ``scan_mode`` still 1, and pulse the clock of the
-domain under test once. Chains never mix clock domains, so no lockup latch is
-needed. The chain flops of ASAP7 have only an inverted output, so data is
-inverted at every stage, and since every chain has an even length a pattern
-leaves in phase. In functional mode tie ``scan_en`` and ``scan_mode`` to 0.
-The project's scan flush (``make scan-flush``) shifted a pattern through all
-17 chains of the release netlist in simulation.
+The chains hold the spare flops (section Spare cells). To shift, hold
+``scan_mode`` and ``scan_en`` at 1 and run both clocks at 100 MHz, 614
+cycles to load or unload every chain. To capture, set ``scan_en`` to 0 with
+``scan_mode`` still 1, and pulse the clock of the domain under test once.
+Chains never mix clock domains, so no lockup latch is needed. The chain
+flops of ASAP7 have only an inverted output, so data is inverted at every
+stage, and a chain of odd length delivers its pattern inverted. In
+functional mode tie ``scan_en`` and ``scan_mode`` to 0. The project's scan
+flush (``make scan-flush``) shifted a pattern through all 17 chains of the
+release netlist in simulation.
+
+Spare cells
+-----------
+
+Both outlines hold spare cells in the base layers, so that a functional fix
+found after the base masks are made needs new metal only. A cluster is one
+run of fixed LVT cells in a row, 7.18 um long:
+
+============== ====== ==========================================================
+Kind           Count  State until a fix uses it
+============== ====== ==========================================================
+``inv``        3      INVx2, input on the cluster's tie-low net, output open
+``buf``        2      BUFx2, the same
+``nand2``      2      NAND2x1, the same
+``nor2``       2      NOR2x1, the same
+``aoi22``      1      AOI22x1, the same
+``oai22``      1      OAI22x1, the same
+``xor2``       1      XOR2x2, the same
+``flop``       2      SDFHx1 scan flop, D on the tie-low net, CLK on a leaf of its
+                      domain's tree, SI and SE in a chain of that domain
+``tie_lo``     1      TIELOx1, drives ``spare_<cluster>_tie_lo_net``
+``tie_hi``     1      TIEHIx1, output open
+============== ====== ==========================================================
+
+Instances are named ``spare_<cluster>_<kind>_<n>``, and the tie cells
+``spare_<cluster>_tie_lo`` and ``spare_<cluster>_tie_hi``. A fix connects
+gate pins and the D and QN pins of the spare flops, which are already
+clocked and stitched, so it adds no clock wire, keeps full scan, and keeps
+each new register in its domain: use the ``apb`` cluster's flops for a fix
+in the APB registers (``pclk``), any other for ``clk``. Take a gate's inputs
+off the tie-low net and leave the net on the others. Every standard-cell row
+position lies within 30 um of a cell of each kind (the spare report's
+farthest, straight line: 28.7 um in the wide outline, 29.2 um in the
+compact).
+
+The wide outline has 42 clusters, 672 cells (1.15% of its 58,369 cells, 0.94%
+of their area). ``make spare-report`` lists every cluster with its place, its
+cells, the chain and position of each spare flop and its clock net. The
+clusters at the units, on the release layout (place in um from the die's
+origin, chain:position):
+
+============ ================ ====== ================= =====================================
+Cluster      Place            Domain Flops on chains   Clock nets of the flops
+============ ================ ====== ================= =====================================
+apb          142.64, 210.47   pclk   16:41, 16:15      clknet_leaf_1_pclk, clknet_leaf_4_pclk
+ctrl         142.64, 205.34   clk    15:449, 15:493    clknet_leaf_68_clk, clknet_leaf_69_clk
+anchor_in    47.22, 208.31    clk    15:304, 15:366    clknet_leaf_39_clk, clknet_leaf_44_clk
+resid_in     43.44, 98.69     clk    3:400, 3:429      clknet_leaf_36_clk, clknet_leaf_35_clk
+resid_ctrl   149.50, 122.72   clk    8:222, 8:277      clknet_leaf_140_clk, clknet_leaf_142_clk
+lane0        47.06, 132.44    clk    10:510, 10:451    clknet_leaf_29_clk (both)
+lane1        51.76, 132.71    clk    10:463, 10:410    clknet_leaf_29_clk, clknet_leaf_30_clk
+lane2        138.38, 148.64   clk    12:572, 12:500    clknet_leaf_64_clk (both)
+lane3        187.62, 159.44   clk    13:591, 14:28     clknet_leaf_78_clk, clknet_leaf_160_clk
+matrix_out   223.97, 141.89   clk    12:2, 12:64       clknet_leaf_168_clk, clknet_leaf_174_clk
+cov_lane0    116.78, 99.77    clk    3:535, 3:590      clknet_leaf_58_clk (both)
+cov_lane1    106.79, 81.14    clk    3:175, 3:144      clknet_leaf_51_clk, clknet_leaf_49_clk
+cov_lane2    136.11, 107.33   clk    6:525, 6:485      clknet_leaf_61_clk, clknet_leaf_126_clk
+cov_lane3    164.84, 104.63   clk    6:304, 6:269      clknet_leaf_130_clk, clknet_leaf_75_clk
+cov_lane4    112.51, 115.70   clk    7:555, 7:607      clknet_leaf_121_clk, clknet_leaf_122_clk
+cov_lane5    131.95, 120.29   clk    8:40, 8:107       clknet_leaf_124_clk, clknet_leaf_63_clk
+smoother     195.29, 94.10    clk    4:446, 4:495      clknet_leaf_25_clk, clknet_leaf_94_clk
+cov_out      266.46, 63.59    clk    1:472, 1:406      clknet_leaf_104_clk, clknet_leaf_105_clk
+============ ================ ====== ================= =====================================
+
+The clusters ``g01`` to ``g24`` fill the rest of the core so that every row
+position is in reach. A metal-only fix is judged against the routed
+database of the release build, which is not committed: rebuild it from the
+release commit with ``make finish`` (``OUTLINE=compact`` for the compact
+outline), which gives the same final DEF again.
 
 Compact outline
 ---------------
@@ -250,7 +340,7 @@ clocks, modes, constraints and behaviour, laid out in a die of
 228.636 x 230.040 um (52,595.4 um2, 17% less than the wide die's
 63,502.1 um2). Everything above holds for it except the figures in this
 section, which come from the compact layout's whole sign-off and own checks
-(``runs/08_compact_signoff.rst``). ``make views OUTLINE=compact`` writes its
+in release 1.2 (run 26, ``runs/10_respin.rst``). ``make views OUTLINE=compact`` writes its
 views, under the same file names, into ``build/compact/views/``, and ``make
 views-check OUTLINE=compact`` checks them.
 
@@ -275,9 +365,11 @@ Signal pins                    1,040: M4 544, M5 75, M6 368, M7 53
 The views check read the compact abstract back: a macro of 228.636 x
 230.040 um with 1,040 signal pins for the 1,040 netlist ports, and every
 sampled arc faster at FF than at SS (clock to output of ``m_cov_tvalid``
-376.0 ps at SS, 232.9 ps at FF). Its timing of the handed-over files matched
-the flow within 0.4 ps (setup +14.44 ps against +14.13 ps at SS, hold
-+10.70 ps against +10.71 ps at FF).
+380.0 ps at SS, 234.5 ps at FF). Its timing of the handed-over files matched
+the flow within 1.1 ps where each check binds (setup +18.54 ps against
++17.46 ps at SS, hold +10.99 ps against +11.00 ps at FF). Hold at SS read
++34.13 ps from the handed-over files, +33.71 ps in sign-off and +31.38 ps in
+the flow, whose timer took a smaller delay for one AO32 arc.
 
 Clocks
 ~~~~~~
@@ -285,14 +377,14 @@ Clocks
 ====== ======= ============== ========================
 Clock  Corner  Mean arrival   Port registers off mean
 ====== ======= ============== ========================
-clk    SS      291.8 ps       10.1 ps at most
-clk    TT      219.4 ps       8.3 ps at most
-clk    FF      179.6 ps       7.8 ps at most
-pclk   SS      76.1 ps        0.7 ps at most
-pclk   FF      44.0 ps        0.8 ps at most
+clk    SS      293.5 ps       12.4 ps at most
+clk    TT      220.6 ps       13.3 ps at most
+clk    FF      179.8 ps       13.3 ps at most
+pclk   SS      77.6 ps        0.9 ps at most
+pclk   FF      44.8 ps        0.7 ps at most
 ====== ======= ============== ========================
 
-The compact tree is 16.8 ps shorter than the wide die's at SS and 15.6 ps at
+The compact tree is 11.1 ps shorter than the wide die's at SS and 9.0 ps at
 FF. An SoC that holds instances of both outlines on one clock must balance
 each to its own arrival.
 
@@ -306,22 +398,22 @@ compact layout's extracted wires:
 =============================== ================== ================
 Ports                           Hold slack at FF   Setup slack at SS
 =============================== ================== ================
-Anchor inputs (``s_anchor_*``)  +24.3 ps           +57.8 ps
-Residual inputs (``s_resid_*``) +24.4 ps           +14.1 ps
-TREADY outputs to the estimator +83.2 ps           +131.8 ps
-Detector inputs (TREADY)        +20.0 ps           +15.8 ps
-Detector outputs                +23.3 ps           +74.6 ps
-APB inputs                      +14.9 ps           +1,316.3 ps
-APB outputs                     +35.1 ps           +1,316.3 ps
-Scan inputs                     +20.8 ps           +541.3 ps
-Scan outputs                    +51.4 ps           +191.6 ps
+Anchor inputs (``s_anchor_*``)  +25.1 ps           +59.8 ps
+Residual inputs (``s_resid_*``) +21.3 ps           +45.4 ps
+TREADY outputs to the estimator +76.6 ps           +142.3 ps
+Detector inputs (TREADY)        +16.0 ps           +17.5 ps
+Detector outputs                +23.6 ps           +73.7 ps
+APB inputs                      +15.8 ps           +1,336.8 ps
+APB outputs                     +32.6 ps           +1,336.8 ps
+Scan inputs                     +22.3 ps           +492.3 ps
+Scan outputs                    +45.6 ps           +154.1 ps
 =============================== ================== ================
 
-The block's least hold slack in sign-off is +10.0 ps at FF, between two of
-its own registers (a scan input), against +6.8 ps in the wide die, because
-the compact layout's ECO stage repaired hold up to 9 ps on the routed wires.
-Hold inside a block can read a few ps worse in the SoC's flat timing than
-alone, so the compact block keeps that much more in hand.
+The block's least hold slack in sign-off is +10.5 ps at FF, between two of
+its own registers (``u_anchor.write_data[173]`` into the scan input of
+``u_anchor.write_data[251]``). After the 4 to 6 ps that the SoC's flat
+timing can lose, at least 4.5 ps is left. The ECO stage repaired hold up to
+11 ps on the routed wires for it.
 
 Power
 ~~~~~
@@ -344,24 +436,59 @@ Macro straps            M8      1.2 um    over the SRAMs only, 10.8 um pitch
 ======================= ======= ========= =================================
 
 Sign-off measured the static drop of the compact layout at the workload's
-power (100.1 mW), every M9 pin shape held at the ideal supply:
+power (99.5 mW), every M9 pin shape held at the ideal supply:
 
 ====== ============== =============== ==============================
 Rail   Block's drop   Of the 3% limit Left for the SoC's grid
 ====== ============== =============== ==============================
 VDD    7.58 mV        1.08%           1.92% (13.4 mV)
-VSS    7.78 mV        1.11%           1.89% (13.2 mV)
+VSS    6.45 mV        0.92%           2.08% (14.6 mV)
 ====== ============== =============== ==============================
 
-The compact block takes about a third of the 3% on each rail, where the wide
-die takes 2.15% and 2.70%. The same total current enters through a die 17%
-smaller, so the SoC's own grid over a compact instance carries a denser
-current than over a wide one.
+The compact block takes about a third of the 3% on each rail, as the wide
+one now does. The same total current enters through a die 17% smaller, so
+the SoC's own grid over a compact instance carries a denser current than
+over a wide one.
 
 Scan
 ~~~~
 
 The chains are the wide die's, stitched again by location in the compact
-placement: 16 chains of 608 flops on ``clk`` and one of 44 on ``pclk``, each
-in phase from input to output. The project's scan flush shifted a pattern
-through all 17 chains of the compact netlist in simulation.
+placement, with the compact outline's 68 spare flops: chains 0 and 1 of 613
+flops on ``clk`` (inverted from input to output), chains 2 to 15 of 612 on
+``clk`` and chain 16 of 46 on ``pclk`` (in phase), so 613 cycles load or
+unload every chain. The project's scan flush shifted a pattern through all
+17 chains of the compact netlist in simulation.
+
+Spare cells
+~~~~~~~~~~~
+
+The compact outline has 34 clusters of the kinds above, 544 cells (0.97% of
+its 56,011 cells, 0.77% of their area), and every row position lies within
+29.2 um of a cell of each kind. The clusters at the units, on the release
+layout:
+
+============ ================ ====== ================= =====================================
+Cluster      Place            Domain Flops on chains   Clock nets of the flops
+============ ================ ====== ================= =====================================
+apb          142.64, 221.53   pclk   16:16, 16:40      clknet_leaf_0_pclk, clknet_leaf_3_pclk
+ctrl         142.64, 215.59   clk    15:227, 15:172    clknet_leaf_172_clk, clknet_leaf_174_clk
+anchor_in    47.22, 217.49    clk    15:436, 15:359    clknet_leaf_165_clk, clknet_leaf_163_clk
+resid_in     43.44, 108.94    clk    7:168, 7:106      clknet_leaf_16_clk, clknet_leaf_17_clk
+resid_ctrl   148.04, 132.71   clk    9:324, 9:272      clknet_leaf_124_clk, clknet_leaf_125_clk
+lane0        46.20, 175.91    clk    14:186, 14:111    clknet_leaf_23_clk (both)
+lane1        51.76, 137.84    clk    10:115, 10:128    clknet_leaf_22_clk (both)
+lane2        137.84, 159.71   clk    12:492, 12:557    clknet_leaf_48_clk (both)
+lane3        174.39, 138.10   clk    10:459, 10:488    clknet_leaf_80_clk (both)
+matrix_out   211.71, 152.15   clk    11:336, 11:305    clknet_leaf_109_clk, clknet_leaf_84_clk
+cov_lane0    129.52, 105.17   clk    6:606, 6:559      clknet_leaf_39_clk (both)
+cov_lane1    115.26, 124.61   clk    9:496, 9:448      clknet_leaf_37_clk, clknet_leaf_38_clk
+cov_lane2    159.22, 100.03   clk    5:353, 5:384      clknet_leaf_135_clk, clknet_leaf_134_clk
+cov_lane3    182.49, 113.00   clk    8:281, 8:286      clknet_leaf_114_clk, clknet_leaf_115_clk
+cov_lane4    146.42, 122.17   clk    7:588, 8:15       clknet_leaf_121_clk, clknet_leaf_122_clk
+cov_lane5    150.74, 109.75   clk    6:506, 6:454      clknet_leaf_139_clk, clknet_leaf_137_clk
+smoother     187.62, 43.88    clk    2:193, 2:131      clknet_leaf_158_clk (both)
+cov_out      219.81, 60.08    clk    3:224, 3:166      clknet_leaf_143_clk, clknet_leaf_142_clk
+============ ================ ====== ================= =====================================
+
+The clusters ``g01`` to ``g16`` fill the rest of the compact core.

@@ -242,7 +242,9 @@ M1 and M2 carry the rails. M8 (horizontal) and M9 (vertical) carry the straps,
 with via stacks down to the rails and to the macros' M4 supply pins. M1 to M7
 are signal layers. The M9 straps are the block's supply pins. The limit is 3%
 static drop per rail at the typical corner (21 mV of 0.7 V), with 4 mW added
-for each 256x256 macro and 1.5 mW for each 64x256, 35 mW in all.
+for each 256x256 macro and 1.5 mW for each 64x256, 35 mW in all. The block
+aims for at most 2.0% of its own, and both outlines add an M9 strap of each
+net near every row end for it (section Integration re-spin).
 
 Clock tree
 ----------
@@ -264,8 +266,10 @@ Signals are routed on M2 to M7 and reach the cells' M1 pins from M2. The
 clock nets are routed on M5 to M7. The global router keeps a tenth of each
 layer's tracks for the detailed router, and detailed routing starts only with
 at most two gcell edges over that reserve and setup within 40 ps of zero.
-After routing, the ECO stage extracts the wires and repairs any slew, load,
-setup or hold miss that the estimates hid. The kit has no antenna rules, so no
+In the wide outline a soft blockage 10.8 um deep keeps the placer off the
+closed ends of the macro channels, where the SRAM pins of both sides meet.
+After routing, the ECO stage extracts the wires and repairs any slew, load
+or setup miss that the estimates hid, and hold under 11 ps. The kit has no antenna rules, so no
 antenna repair runs. Every gap in the rows is filled with LVT or SLVT filler
 cells, which carry no metal.
 
@@ -395,7 +399,98 @@ Closure of the compact outline
 
 The clock tree, the SRAM clock taps, the scan chains (stitched by location),
 the port-register skew and the hand-off views follow the wide die's scripts,
-which find their objects by query. The compact outline also keeps a hold
-margin through the ECO stage: it repairs hold on the routed database below
-8 ps, up to 9 ps, because its first layout ended at +5.3 ps at FF, under the
-wide die's +6.8 ps at sign-off.
+which find their objects by query. In release 1.1 the compact outline also
+kept a hold margin through the ECO stage (repair below 8 ps, up to 9 ps),
+because its first layout ended at +5.3 ps at FF. Release 1.2 gives both
+outlines one hold aim (section Integration re-spin).
+
+Integration re-spin (release 1.2)
+---------------------------------
+
+Release 1.2 lays out both outlines again from the same synthesized netlist,
+with the same dies, pins, constraints, clocks and modes, and changes three
+things that the SoC needs: the block's share of the static drop, its hold
+margin at FF, and spare cells in the base layers. The runs are in
+``runs/10_respin.rst``.
+
+Drop
+~~~~
+
+The specification allows 3% of static drop per rail, from the SoC's bumps
+to the cells. The block aims for at most 2.0% of its own, measured with the
+M9 pin shapes held at the ideal supply, so that a third is left for the
+SoC's grid. The wide outline's grid is now designed from the drop map of its
+own routed layout, as the compact outline's was. The release 1.1 layout read
+2.70% on VSS at a clock leaf buffer at the west end of the S0/S1 channel and
+2.15% on VDD at the core's east edge, both row ends that the 10.8 um strap
+pitch leaves up to 6 um from the nearest stack of a net, so those rows are
+fed from one side. Both outlines therefore get an M9 strap of each net within
+3.0 um of every row end: 20 in the wide outline and 10 in the compact. The
+straps are 0.4 um wide, because with ideal supplies at M9 their width counts
+for little, and stand 0.7 um clear of other straps. Macro stacks stay at four
+columns. The wide layout then read 1.09% (VDD) and 0.81% (VSS).
+
+Hold margin
+~~~~~~~~~~~
+
+Hold inside a block reads 4 to 6 ps worse in the SoC's flat timing than in
+the block alone, so sign-off's least hold slack at FF must be at least
++10.0 ps, ports included, to leave the SoC at least 4 ps. Sign-off read up
+to 0.7 ps less than the flow's extraction in release 1.1, so the ECO stage
+repairs hold on the routed database wherever it is under 11 ps, up to 11 ps.
+Hold buffers may not take setup under 10 ps, because one on the slowest
+input path took the wide layout to +5.2 ps. Most ends under 11 ps are scan
+inputs, one flop's output straight into the next one's SI, which the
+functional mode times too; the repair adds about 2,700 cells in each
+outline.
+
+Spare cells
+~~~~~~~~~~~
+
+A functional fix found after the base masks are made should need new metal
+only. Each outline therefore holds clusters of spare cells, about 1% of its
+cells and under 1% of its cell area:
+
+============== ====== =========================================================
+Cell           Count  Connection until a fix uses it
+============== ====== =========================================================
+INVx2          3      input on the cluster's tie-low net, output open
+BUFx2          2      the same
+NAND2x1        2      the same
+NOR2x1         2      the same
+AOI22x1        1      the same
+OAI22x1        1      the same
+XOR2x2         1      the same
+SDFHx1         2      D on the tie-low net, CLK on a leaf of its domain's tree,
+                      SI and SE in the nearest chain of that domain
+TIELOx1        1      drives the cluster's tie-low net
+TIEHIx1        1      output open, for a fix that needs a constant 1
+============== ====== =========================================================
+
+All are LVT cells, like most of the logic. A cluster is one run of cells
+in a row, 7.18 um long, with the flops at its ends and the first cell of
+each other kind in its middle. Clusters stand at the registers of each unit
+that a fix would touch, found by name after the first global placement (the
+APB registers, whose flops are on ``pclk``, the control, both input stages,
+the residual buffer's control, the four interpolator lanes, the matrix
+output, the six covariance lanes, the smoother and the covariance output),
+and further clusters are added until every row position lies within about
+30 um of a cell of each kind. That gives 42 clusters (672 cells) in the wide
+outline and 34 (544) in the compact. Spare cells are fixed before the clock
+tree, so that the tree, the chains, hold repair and routing see them.
+
+A spare flop is a register from the start. A tied clock pin would leave an
+unclocked register in every mode, and a flop added later off the chains
+would break full scan, so a fix connects only the D and Q pins of flops
+that are already clocked and stitched, and adds no clock wire. No spare
+flop has an asynchronous reset: those stand only beside the reset
+synchronizers, which stay off the chains. Spare instances are named
+``spare_<cluster>_<kind>``, and the project's checks count them apart from
+the functional cells.
+
+Rebuilding the start of a fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Routed databases are not committed. A metal-only fix starts from the routed
+database of the release build, rebuilt from the release commit: the flow
+runs at fixed thread counts and gives the same final DEF again.

@@ -7,157 +7,127 @@ channel estimator's per-RB 8 x 4 anchor matrices to every subcarrier, and
 computes a smoothed 8 x 8 covariance of the DMRS residuals for every two-RB
 precoding group, for the MIMO detector. It is closed as one flat ASAP7 macro,
 `chest`, at 1228.8 MHz, with ten SRAM macros, in two outlines of the same
-design: the wide die of release 1.0 (276.048 x 230.040 um) and a compact die
+design: the wide die (276.048 x 230.040 um) and a compact die
 (228.636 x 230.040 um, 17% smaller), which both build from this main.
 
-| Wide outline (release 1.0) | Compact outline |
+| Wide outline | Compact outline |
 |---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit `b816303`: the wide outline of release 1.0,
-unchanged, and the compact outline, both built from one main. From a clean
-clone of that commit, with the locked limits present for the lock check:
+Release 1.2 lays out both outlines again from the RTL frozen at `36e6766`
+and the synthesized netlist of releases 1.0 and 1.1, with the same dies,
+pins, constraints, clocks and modes, for three things the SoC needs:
 
-- `make signoff` gave **SIGNOFF PASS** for the wide outline (`chest`, 30
-  passed, its record 18 of 18), and every own check passed. Its layout
-  equals release 1.0's.
-- `make signoff-compact` gave **SIGNOFF PASS** for the compact outline
-  (`chest_compact`, 30 passed, its record 17 of 17), and every own check
-  passed. Its layout equals run 18's.
-- `signoff run signoff/chest_compact.toml --release` and `signoff run
-  signoff/chest.toml --release` on the same build each gave **SIGNOFF PASS**
-  with the release bars applied and nothing open.
+- **Static drop.** The wide outline's grid was designed from the drop map of
+  its own routed layout. An M9 strap of each net now stands within 3.0 um of
+  every row end in both outlines, and the block's own drop is at most 2.0%
+  per rail, a third of the 3% left for the SoC's grid.
+- **Hold margin.** The ECO stage repairs hold on the routed wires below
+  11 ps in both outlines, so sign-off's least hold slack at FF is above
+  +10 ps. Hold inside a block reads 4 to 6 ps worse in the SoC's flat
+  timing, so this leaves the SoC at least 4 ps.
+- **Spare cells.** Both outlines hold spare cells in the base layers, so
+  that a functional fix found after the base masks are made can be made in
+  metal only: 42 clusters (672 cells, 1.15% of the cells, 0.94% of their
+  area) in the wide outline and 34 (544 cells, 0.97%, 0.77%) in the compact.
+  Each cluster has three inverters, two buffers, two NAND2, two NOR2, an
+  AOI22, an OAI22, an XOR2, two scan flops and its own tie cells. The spare
+  flops are clocked by their own domain's tree and stitched into its chains
+  from the start, so a fix connects only D and QN. Every row position lies
+  within 30 um of a cell of each kind. The integration notes list the
+  clusters, chains and clock nets, and `make spare-report` checks them.
 
-The record is [runs/09_release_1_1.rst](runs/09_release_1_1.rst). It also
-records a first attempt at `0fc7b23`, whose compact sign-off failed a fault
-check because the slack report's database leaked from the wide outline's
-make rules into the compact one's; `b816303` fixed that. Both outlines are
-signed off, and nothing is open for either.
+The figures below are from run 26 of [runs/](runs/README.rst), built from
+commit `f562462` (the code of the release), whose whole sign-offs
+(`signoff run ... --record`) gave **SIGNOFF PASS** for both outlines and
+whose own checks all passed. The record is
+[runs/10_respin.rst](runs/10_respin.rst).
 
-## Release 1.0
+| Target | Specification | Wide, run 26 | Compact, run 26 | State |
+|---|---|---|---|---|
+| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup +17.0 ps at SS | setup +19.5 ps at SS | met |
+| Hold | at SS and FF, 10 ps uncertainty | +11.7 ps at FF, +32.4 ps at SS | +10.5 ps at FF, +33.7 ps at SS | met |
+| Hold margin for the SoC | at least +10.0 ps at FF in sign-off, ports included | +11.7 ps (`m_cov_tready`) | +10.5 ps (a scan input) | met |
+| Scan shift | 100 MHz on both clocks | least setup +1,089.5 ps | least setup +1,238.6 ps | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes | every port path met in both modes | met |
+| Port registers | within 30 ps of the mean clock arrival | 7.8 ps at SS, 5.7 ps at FF | 12.4 ps at SS, 13.3 ps at FF | met |
+| Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | 21,708 cycles | met |
+| Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | 15,741 cycles | met |
+| Outline | wide: frozen die of 63,500 to 63,504 um2; compact: at most 52,600 um2 inside it | 276.048 x 230.040 um (63,502.1 um2) | 228.636 x 230.040 um (52,595.4 um2) | met |
+| Cells | about 49,000 planned | 39,875 synthesized, 58,369 after layout | 56,011 after layout | corrected to the measured size |
+| Spare cells | about 1% of cells, at most about 2% of cell area, within about 30 um of every row position | 672 (1.15%, 0.94%), 28.7 um | 544 (0.97%, 0.77%), 29.2 um | met |
+| SLVT share | at most 35% of cells | 10.4% | 9.7% | met |
+| Layers | M1 to M7 for signals, M8 and M9 for power | 0 routing violations | 0 routing violations | met |
+| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | VDD 1.08%, VSS 0.92% | met, estimate |
+| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over, worst 0.240 ns | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows | 0 judged markers on 111 of 552 windows | met, sampled |
+| LVS | pins and ports on their nets | passed (metal traced to cell pins) | passed | met |
+| Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same bench and RTL | met |
+| Completion test | back-to-back accumulator updates at full rate | bench run `accumulate` | the same | met |
+| Power | none stated | 99.95 mW on the workload at TT | 99.54 mW | estimate |
 
-Release 1.0 is commit `92f3874`. `make signoff` from a clean clone of that
-commit, with the locked limits present for the lock check, rebuilt the block
-from the RTL to GDS and the hand-off views, gave **SIGNOFF PASS** at level
-`chest` in both modes, and every own check passed. `signoff run
-signoff/chest.toml --release` on the same build gave SIGNOFF PASS as well, with the release bars applied and nothing open. The run
-record is [runs/05_release.rst](runs/05_release.rst), and the layout above
-is that build's. The same record holds the worst-slack report of the final
-routed database (`make slack-report`, on its extracted parasitics), by port
-group and for the accumulator loops, at SS and FF.
+What is closed: every target above in both outlines, at sign-off and in the
+project's own checks (the floorplan check, the scan flush through all 17
+chains, the four-state check, utilization and SLVT, the spare report, the
+slack report and the hand-off views check). Each own check failed once on a
+planted fault in sign-off's faults check. No item is open, so the project
+has no `signoff/pending` list.
 
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup slack +18.9 ps at SS | met |
-| Hold | at SS and FF, 10 ps uncertainty | +6.8 ps at FF (`scan_in[16]`), +13.5 ps at SS | met |
-| Scan shift | 100 MHz on both clocks | setup +1,081.7 ps, hold +6.8 ps | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least hold at FF by port group in the integration notes | met |
-| Port registers | within 30 ps of the mean clock arrival | 10.7 ps at SS, 8.1 ps at FF | met |
-| Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | met |
-| Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | met |
-| Outline | 1.2 aspect, 54% starting utilization, frozen die of 63,500 to 63,504 um2 | 276.048 x 230.040 um (63,502.1 um2), aspect 1.2000, 53.6% at the start | met |
-| Cells | about 49,000 planned | 39,875 synthesized at C = 6 (buffers and ties aside), 54,497 after layout | corrected to the measured size |
-| SLVT share | at most 35% of cells | 13.7% | met |
-| Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
-| Static drop | at most 3% per rail | VDD 2.15%, VSS 2.70% (ideal supplies at the M9 straps) | met, estimate |
-| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.231 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 135 of 672 windows, and on three more draws of 135 | met, sampled |
-| LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
-| Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | met |
-| Completion test | back-to-back accumulator updates at full rate | bench run `accumulate`: no fill gap, groups 144 cycles apart | met |
-| Power | none stated | 99.4 mW on the workload at TT, 69.5 mW of it in the SRAMs | estimate |
-
-What is closed: every target above, in the frozen outline, at sign-off and
-in the project's own checks (the scan flush through all 17 chains, the
-four-state check of the control outputs, utilization 57.5% with the SLVT
-share, the floorplan check, the slack report and the hand-off views check).
-Each own check failed once on a planted fault in sign-off's faults check.
-No item is open, so the project has no `signoff/pending` list.
+What the re-spin cost against release 1.1: the hold repair on the routed
+wires added 2,742 cells in the wide outline (none in 1.1) and 2,706 in the
+compact (1,719 in 1.1). With the spares, the wide layout has 3,872 more
+cells, 309 um2 more cell area and 0.56 mW more power (99.95 against
+99.39 mW); the compact layout has 886 more cells, 120 um2 more cell area and 0.61 mW less power (99.54 against 100.15 mW).
 
 Which figures are estimates or samples:
 
 - The SRAM macros have only a typical timing view, derated by 10%, and
   their power is taken as stated in the specification, so every timing path
   through them, the power and the static drop are estimates.
-- The static drop was measured with every M9 strap held at the ideal supply.
-  VSS takes 2.70% of its 3%, so little is left for the SoC's grid.
-- The DRC deck runs on a sample of 135 of the 672 windows in each run. Four
-  draws on the release layout, which may overlap, covered at most 540.
-- Sign-off's RTL check rests 707 of 32,426 compare points on 20,000 random
+- The static drop was measured with every M9 pin shape held at the ideal
+  supply; the SoC's own drop to those shapes comes on top.
+- The DRC deck runs on a sample of the windows in each run (135 of 672 in
+  the wide die, 111 of 552 in the compact).
+- Sign-off's RTL check rests about 700 of 32,426 compare points on random
   cycles, not on a proof.
 - One control mutant survives (`rtl/cov_engine.v:202`, `|stage_valid`). It is
   redundant by a reading of the RTL, not by proof.
-- On the wide layout the ECO stage's repair branch has run only on a copy
-  timed against a tightened clock, because that layout needed no repair. It
-  has since run for real on the compact layout (section Compact outline).
-- Shift mode is not compared in the hand-off views check, because plain
-  OpenSTA passes no rising edge through the kit's clock gate with SE held
-  at 1.
+- The hand-off views check compares setup at SS and hold at FF only: at the
+  other corners the layout tool's timer and OpenSTA took different arcs of
+  single cells (hold at SS read 2.75 ps apart in the compact layout). It
+  does not compare shift-mode slack, because plain OpenSTA passes no rising
+  edge through the kit's clock gate with SE held at 1.
+- The spare cells have not yet been used in a metal-only fix.
 
 The RTL is frozen at commit `36e6766`, the last commit that changed `rtl/`.
-The frozen outline is stated in the plan's section Frozen outline, and the
-sign-off configuration and the locked limits hold the die's width, height
-and area to it. After the freeze, an RTL change needs a reason from a
-report, a review or a failing test.
+The outlines are stated in the plan's sections Frozen outline and Compact
+outline, and the sign-off configurations and the locked limits hold each
+die to them. After the freeze, an RTL change needs a reason from a report,
+a review or a failing test. The plan's section Integration re-spin gives
+the derivation of the drop aim, the hold aim and the spare cells.
 
-## Compact outline
+## Release 1.1
 
-The compact outline is the same block, from the same RTL and the same
-synthesized netlist, laid out again in a die of at most 52,600 um2 inside the
-wide die (the specification's limits for it are
-`signoff/chest_compact.limits.toml`). Its setup is
-`flow/outlines/compact.tcl`, its build folder `build/compact`, its sign-off
-configuration `signoff/chest_compact.toml` with its own goals and faults,
-and its record is the `chest_compact` rows of `runs/signoff.csv`. `make
-signoff-compact` builds and judges it as `make signoff` does the wide one.
-The plan's section Compact outline gives its derivation; the records are
-[runs/06_compact_floorplan.rst](runs/06_compact_floorplan.rst) (three
-floorplan trials at global route),
-[runs/07_compact_grid.rst](runs/07_compact_grid.rst) (the grid designed from
-its own drop map) and
-[runs/08_compact_signoff.rst](runs/08_compact_signoff.rst) (its whole
-sign-off and own checks).
+Release 1.1 is commit `b816303`: the wide outline of release 1.0, unchanged,
+and the compact outline, both built from one main. From a clean clone of
+that commit, `make signoff` and `make signoff-compact` each gave SIGNOFF
+PASS with every own check, and `signoff run --release` on each
+configuration gave SIGNOFF PASS (record
+[runs/09_release_1_1.rst](runs/09_release_1_1.rst); the compact outline's
+derivation is in [runs/06_compact_floorplan.rst](runs/06_compact_floorplan.rst),
+[runs/07_compact_grid.rst](runs/07_compact_grid.rst) and
+[runs/08_compact_signoff.rst](runs/08_compact_signoff.rst)). Its wide
+outline took 2.15% and 2.70% of the static drop and signed off at +6.8 ps
+of hold at FF; its compact outline at 1.08% and 1.11%, and +10.0 ps.
 
-The figures below are from run 18, built from commit `4b99148`, whose whole
-sign-off (`signoff run signoff/chest_compact.toml --record`) gave **SIGNOFF
-PASS** and whose own checks all passed. The release 1.1 build, from a clean
-clone of `b816303`, gave the same layout and the same figures.
+## Release 1.0
 
-| Target | Specification | Measured, compact outline | State |
-|---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup slack +16.3 ps at SS | met |
-| Hold | at SS and FF, 10 ps uncertainty; keep at least the wide die's +6.8 ps at FF | +10.0 ps at FF, +27.9 ps at SS | met |
-| Scan shift | 100 MHz on both clocks | least setup +1,078.9 ps, hold +10.0 ps | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port-group hold at FF +14.9 ps (APB inputs) | met |
-| Port registers | within 30 ps of the mean clock arrival | 10.1 ps at SS, 7.8 ps at FF | met |
-| Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | met |
-| Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | met |
-| Outline | inside the wide die, at most 52,600 um2 | 228.636 x 230.040 um (52,595.4 um2), aspect 0.994, 65.1% at the start | met |
-| SLVT share | at most 35% of cells | 13.0% of 55,125 | met |
-| Layers | M1 to M7 for signals, M8 and M9 for power | as specified, 0 routing violations | met |
-| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.08%, VSS 1.11% (ideal supplies at the M9 straps) | met, estimate |
-| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.234 ns of 0.32 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers, on 111 of 552 windows, and on three more draws of 111 | met, sampled |
-| LVS | pins and ports on their nets | passed (the kit has no LVS deck; metal traced to cell pins) | met |
-| Verification | as for the wide outline | 100% and 100%, 30 of 30 and 19 of 20 mutants | met |
-| Power | none stated | 100.1 mW on the workload at TT | estimate |
-
-What is closed for the compact outline: every target above at sign-off, and
-every own check (floorplan check, scan flush through all 17 chains, the
-four-state check, utilization and SLVT, the slack report and the hand-off
-views check, which matched the flow within 0.4 ps). Its estimates and
-samples are the wide outline's: typical-only SRAM views and stated SRAM
-power, ideal supplies at the straps, a sampled DRC deck, random cycles for
-700 of 32,426 compare points, the one surviving control mutant, and no
-comparison of shift-mode slack in the views check. Nothing is open, so it has
-no pending list either. The ECO stage's repair branch ran on this layout
-for real: it repaired hold from +4.4 ps to +10.7 ps on the extracted wires
-with 1,719 cells, and the detailed router left no violation. The derivative's views are written with `make views
-OUTLINE=compact` into `build/compact/views/`, and the integration notes give
-its die, pins, straps, drop and share, clock insertion, port hold slack and
-chains.
+Release 1.0 is commit `92f3874`: the wide outline alone. `make signoff` from
+a clean clone of that commit gave SIGNOFF PASS with every own check, and
+`signoff run signoff/chest.toml --release` on the same build gave SIGNOFF
+PASS (record [runs/05_release.rst](runs/05_release.rst)).
 
 ## Hand-off views
 
@@ -202,7 +172,7 @@ SIGNOFF PASS signs the block off.
 | `make views-check` | The hand-off views timed alone in OpenSTA against the flow's slack, and read back into the layout tool |
 | `make equiv-placed` | Equivalence of the placed netlist with the RTL |
 | `make check-floorplan` | The placed design against the floorplan and scan targets |
-| `make scan-flush`, `make xcheck`, `make util-vt`, `make slack-report` | The project's own checks |
+| `make scan-flush`, `make xcheck`, `make util-vt`, `make spare-report`, `make slack-report` | The project's own checks |
 | `make ci` | The test command of every landing (`scripts/ci.sh`) |
 | `signoff run signoff/chest.toml` | The whole sign-off of the built layout |
 | `make signoff` | Synthesis, layout, views, the whole sign-off and the own checks, from a clean checkout |
