@@ -123,9 +123,10 @@ Hold repair on the routed database
 The ECO stage now repairs hold in both outlines wherever the extracted
 slack at FF is under 11 ps, up to 11 ps. Sign-off read up to 0.7 ps less
 than the flow's extraction in release 1.1, so 11 ps keeps +10 ps in
-sign-off. The routed hold before the repair had fallen in both outlines
-(wide +5.3 ps, compact +8.1 ps), because the spare flops add chain links and
-most least-slack ends are scan inputs.
+sign-off. Before the repair, the routed hold at FF read +5.3 ps (wide,
++6.5 ps in release 1.1) and +8.1 ps (compact). In run 23 all twelve of the
+least-slack ends on ``clk`` were scan inputs, one flop's output straight
+into the next one's SI, which the functional mode times too.
 
 In run 23 the repair took the wide layout's setup from +16.6 to +5.2 ps: it
 put a hold buffer on the path from ``m_cov_tready``, which is also the

@@ -45,6 +45,8 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 25  wide    Soft blockage at closed channel ends      gl. route +12.3 ps   0          +10.0 ps   0        n/a   6,254
 26  wide    Tie nets renamed, signed off              GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
 26  compact Tie nets renamed, signed off              GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
+27  wide    Release 1.2, from a clean clone           GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
+27  compact Release 1.2, from a clean clone           GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -70,12 +72,16 @@ Records:
   outline's first and final drop maps and its row-end straps, the spare
   cells and their report, the hold repair on the routed wires and its cost,
   the runs that stopped, and the views check's corners
+- ``11_release_1_2.rst``: release 1.2 (run 27), both outlines from a clean
+  clone, equal to run 26, their sign-off and release verdicts, and further
+  DRC draws
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
 --record`` and the ``chest_compact`` rows from ``signoff run
 signoff/chest_compact.toml --record``. Each later sign-off compares its
 figures with them. ``layout.png`` and ``layout_compact.png`` are the final
-layouts of run 26, drawn by ``flow/image.py``. ``wide/`` holds the wide
+layouts of run 26, drawn by ``flow/image.py``; the release build of run 27
+is equal to them. ``wide/`` holds the wide
 outline's drop maps (run 20 first, run 26 final) and ``compact/`` the
 pictures of the compact outline's records.

@@ -16,6 +16,17 @@ design: the wide die (276.048 x 230.040 um) and a compact die
 
 ## Release 1.2
 
+Release 1.2 is commit `843f7ea`. From a clean clone of that commit, with the
+locked limits present for the lock check, `make signoff` and `make
+signoff-compact` each gave **SIGNOFF PASS** (`chest` 30 passed with its
+record 18 of 18, `chest_compact` 30 passed with its record 17 of 17), and
+every own check passed in both outlines. `signoff run --release` on each
+configuration, on the same build, gave **SIGNOFF PASS** with nothing open.
+The clean build's final DEF, netlist and SPEF are byte for byte those of
+run 26 in both outlines, so a metal-only fix can start from a database
+rebuilt from this commit. The record is
+[runs/11_release_1_2.rst](runs/11_release_1_2.rst).
+
 Release 1.2 lays out both outlines again from the RTL frozen at `36e6766`
 and the synthesized netlist of releases 1.0 and 1.1, with the same dies,
 pins, constraints, clocks and modes, for three things the SoC needs:
@@ -40,10 +51,10 @@ pins, constraints, clocks and modes, for three things the SoC needs:
   clusters, chains and clock nets, and `make spare-report` checks them.
 
 The figures below are from run 26 of [runs/](runs/README.rst), built from
-commit `f562462` (the code of the release), whose whole sign-offs
-(`signoff run ... --record`) gave **SIGNOFF PASS** for both outlines and
-whose own checks all passed. The record is
-[runs/10_respin.rst](runs/10_respin.rst).
+the code of commit `f562462`, which release 1.2 keeps unchanged. Its whole
+sign-offs (`signoff run ... --record`) gave **SIGNOFF PASS** for both
+outlines and its own checks all passed, and the release build of run 27
+repeated them. The record is [runs/10_respin.rst](runs/10_respin.rst).
 
 | Target | Specification | Wide, run 26 | Compact, run 26 | State |
 |---|---|---|---|---|
