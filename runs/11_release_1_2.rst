@@ -109,11 +109,11 @@ Draw     Wide                     Compact
 Release  clean, 135 windows       clean, 111 windows
 Seed 2   clean, 135 windows       clean, 111 windows
 Seed 3   clean, 135 windows       clean, 111 windows
-Seed 4   running                  not run yet
+Seed 4   clean, 135 windows       clean, 111 windows
 ======== ======================== ========================
 
 The first row is the release runs' own draw. The draws may overlap, so together
-they cover at most 405 of the wide die's windows and 333 of the compact
+they cover at most 540 of the wide die's windows and 444 of the compact
 die's.
 
 Not checked
