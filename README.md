@@ -73,7 +73,7 @@ repeated them. The record is [runs/10_respin.rst](runs/10_respin.rst).
 | Layers | M1 to M7 for signals, M8 and M9 for power | 0 routing violations | 0 routing violations | met |
 | Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | VDD 1.08%, VSS 0.92% | met, estimate |
 | Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over, worst 0.240 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows | 0 judged markers on 111 of 552 windows | met, sampled |
+| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows, and on three more draws | 0 judged markers on 111 of 552 windows, and on three more draws | met, sampled |
 | LVS | pins and ports on their nets | passed (metal traced to cell pins) | passed | met |
 | Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same bench and RTL | met |
 | Completion test | back-to-back accumulator updates at full rate | bench run `accumulate` | the same | met |
