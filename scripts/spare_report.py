@@ -20,6 +20,7 @@ BUFFER = re.compile(r"^(CK)?(BUF|INV|HB)")
 PHYSICAL = ("WELLTAP", "ENDCAP", "SPACER")
 CLUSTER_DOMAINS = {"apb": "pclk"}
 DEFAULT_DOMAIN = "clk"
+ORIGIN_CLUSTER = "apb"
 SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
 
 
@@ -101,9 +102,43 @@ class Layout:
         self.roots[key] = root
         return root
 
-    def tie_driven(self, net):
+    def tie_level(self, net):
+        # The level of a net that a tie cell drives, or None
         source = self.driver(net) if net else None
-        return source is not None and source[0] != "PIN" and "TIELOW" in self.master(source[0])["class"]
+        if source is None or source[0] == "PIN":
+            return None
+        kind = self.master(source[0])["class"]
+        return "low" if "TIELOW" in kind else "high" if "TIEHIGH" in kind else None
+
+    def floating(self, net):
+        # Why an input on the net floats, or None when one source drives it
+        if not net:
+            return "on no net"
+        if self.driver(net) is not None:
+            return None
+        drivers = sum(component != "PIN" and self.pin_direction(component, pin) == "OUTPUT"
+                      for component, pin in self.nets.get(net, []))
+        return "on %s, which %s" % (net, "has %d drivers" % drivers if drivers > 1 else "nothing drives")
+
+    def functional_loads(self, name, pin, target):
+        # The loads of an output besides its scan path, which may pass hold buffers to the next
+        # scan input or to the chain's scan output
+        net = self.net_of.get((name, pin))
+        if not net:
+            return []
+        loads = []
+        for component, other in self.loads(net, (name, pin)):
+            if component == "PIN":
+                if other == target:
+                    continue
+            elif other == "SI" and self.is_scan_flop(component):
+                continue
+            elif other == "A" and BUFFER.match(self.components[component]["master"]):
+                following = self.net_of.get((component, "Y"))
+                if following and self.forward(following, target):
+                    continue
+            loads.append((component, other))
+        return loads
 
     def is_scan_flop(self, component):
         pins = self.master(component)["pins"]
@@ -159,6 +194,78 @@ class Layout:
                 net = self.net_of.get((component, "QN"))
             chains[index] = flops
         return chains
+
+
+def plural(count, word):
+    return "%d %s%s" % (count, word, "" if count == 1 else "s")
+
+
+def judge_gate(layout, name):
+    # Sort a spare gate into free or used, with a used one's inputs on tie nets, or give its fault
+    pins = layout.master(name)["pins"]
+    nets = {pin: layout.net_of.get((name, pin)) for pin in pins}
+    inputs = [pin for pin, direction in pins.items() if direction == "INPUT"]
+    outputs = [pin for pin, direction in pins.items() if direction == "OUTPUT"]
+    loads = {pin: layout.loads(nets[pin], (name, pin)) if nets[pin] else [] for pin in outputs}
+
+    # Take an unloaded gate as free when its inputs stay tied low
+    if not any(loads.values()):
+        off_tie = ["%s on %s" % (pin, nets[pin] or "no net") for pin in inputs if layout.tie_level(nets[pin]) != "low"]
+        if not off_tie:
+            return "free", []
+        return None, "%s is neither free nor used: %s drives nothing, and %s off the tie-low net" % (
+            name, "/".join(outputs), ", ".join(off_tie))
+
+    # Take a loaded gate as used when it drives alone and no input floats
+    for pin in outputs:
+        rivals = [(component, other) for component, other in loads[pin]
+                  if component != "PIN" and layout.pin_direction(component, other) == "OUTPUT"]
+        if rivals:
+            return None, "%s %s drives %s together with %s" % (
+                name, pin, nets[pin], ", ".join("%s %s" % rival for rival in rivals))
+    floating = ["%s is %s" % (pin, layout.floating(nets[pin])) for pin in inputs if layout.floating(nets[pin])]
+    if floating:
+        return None, "%s is neither free nor used: %s drives %s, but %s" % (
+            name, "/".join(outputs), plural(sum(len(terminals) for terminals in loads.values()), "load"),
+            "; ".join(floating))
+
+    # Refuse a gate whose inputs all stay tied, as it drives a constant
+    stand_ins = [(pin, nets[pin]) for pin in inputs if layout.tie_level(nets[pin])]
+    if len(stand_ins) == len(inputs):
+        return None, "%s %s drives %s, but every input stays on a tie net" % (
+            name, "/".join(outputs), plural(sum(len(terminals) for terminals in loads.values()), "load"))
+    return "used", stand_ins
+
+
+def judge_flop(layout, name):
+    # Sort a spare flop into free or used by its D, or give its fault
+    net = layout.net_of.get((name, "D"))
+    level = layout.tie_level(net)
+    if level == "low":
+        return "free", []
+    if level:
+        return None, "%s is neither free nor used: D is on %s, a tie-%s net" % (name, net, level)
+    if layout.floating(net):
+        return None, "%s is neither free nor used: D is %s" % (name, layout.floating(net))
+    return "used", []
+
+
+def pin_nets(layout, name, chain_of):
+    # List the nets on a spare's signal pins, inputs first, with the loads of each output
+    pins = layout.master(name)["pins"]
+    words = []
+    for direction in ("INPUT", "OUTPUT"):
+        for pin in (pin for pin, other in pins.items() if other == direction):
+            net = layout.net_of.get((name, pin))
+            word = "%s=%s" % (pin, net or "-")
+            if direction == "OUTPUT" and net:
+                if pin == "QN":
+                    target = "scan_out[%d]" % chain_of[name][0] if name in chain_of else None
+                    word += " (%s off the chain)" % plural(len(layout.functional_loads(name, pin, target)), "load")
+                else:
+                    word += " (%s)" % plural(len(layout.loads(net, (name, pin))), "load")
+            words.append(word)
+    return " ".join(words)
 
 
 def envelope_distances(samples, cells):
@@ -287,6 +394,8 @@ def run(args):
 
     # Check the clusters
     table = []
+    states = {}
+    used = []
     for cluster in sorted(clusters, key=lambda name: (name.startswith("g") and name[1:].isdigit(), name)):
         cells = clusters[cluster]
         expected = CLUSTER_DOMAINS.get(cluster, DEFAULT_DOMAIN)
@@ -308,17 +417,17 @@ def run(args):
         y = statistics.fmean(layout.centre(name)[1] for name in members)
         place = ((left + right) / 2, y)
 
-        # Check the gate pins
-        for name in (name for kind in GATES for name in cells.get(kind, [])):
-            for pin, direction in layout.master(name)["pins"].items():
-                net = layout.net_of.get((name, pin))
-                if direction == "INPUT" and not layout.tie_driven(net):
-                    faults.append("%s %s is on %s, not a tie-low net" % (name, pin, net or "no net"))
-                elif direction == "OUTPUT" and net and layout.loads(net, (name, pin)):
-                    faults.append("%s %s drives %s, which has %d loads"
-                                  % (name, pin, net, len(layout.loads(net, (name, pin)))))
+        # Sort the gates and flops into free and used
+        for kind in GATES + ("flop",):
+            for name in cells.get(kind, []):
+                state, detail = (judge_flop if kind == "flop" else judge_gate)(layout, name)
+                states[name] = state
+                if state is None:
+                    faults.append(detail)
+                elif state == "used":
+                    used.append((name, cluster, kind, detail))
 
-        # Check the flops' clock, data and chain
+        # Check the flops' clock and chain
         domains = set()
         chain_places = []
         leaves = []
@@ -333,8 +442,6 @@ def run(args):
             if domain != expected:
                 faults.append("%s CLK on %s reaches %s through buffers, not %s"
                               % (name, clock_net or "no net", "port " + domain if domain else "no port", expected))
-            if not layout.tie_driven(layout.net_of.get((name, "D"))):
-                faults.append("%s D is on %s, not a tie-low net" % (name, layout.net_of.get((name, "D")) or "no net"))
             if name not in chain_of:
                 faults.append("%s is on no chain" % name)
                 chain_places.append("none")
@@ -346,24 +453,64 @@ def run(args):
                     name, index, ",".join(sorted(root or "no port" for root in chain_domains[index])) or "no clock", expected))
 
         counts = [len(cells.get(kind, [])) for kind in KINDS]
-        table.append((cluster, place, ",".join(sorted(domains)) or "none", counts, chain_places, leaves))
+        usable = [name for kind in GATES + ("flop",) for name in cells.get(kind, [])]
+        usage = {state: [name for name in usable if states[name] == state] for state in ("used", "free")}
+        table.append((cluster, place, ",".join(sorted(domains)) or "none", counts, chain_places, leaves, usage))
+
+    # Measure each cluster's distance from the apb cluster
+    places = {row[0]: row[1] for row in table}
+    origin = places.get(ORIGIN_CLUSTER)
+    if origin is None:
+        faults.append("no cluster %s to measure the clusters' distances from" % ORIGIN_CLUSTER)
+    distances = {cluster: (math.dist(place, origin), abs(place[0] - origin[0]) + abs(place[1] - origin[1]))
+                 if origin else (math.nan, math.nan) for cluster, place in places.items()}
 
     # Report the clusters
-    print("spare_report: %-12s %8s %8s  %-8s %s  %s"
-          % ("cluster", "x um", "y um", "domain", " ".join("%6s" % kind for kind in KINDS),
+    print("spare_report: %-12s %8s %8s  %-8s %s  %5s %5s  %s"
+          % ("cluster", "x um", "y um", "domain", " ".join("%6s" % kind for kind in KINDS), "used", "free",
              "flops at chain:position, on clock net"))
-    for cluster, (x, y), domain, counts, chain_places, leaves in table:
-        print("spare_report: %-12s %8.2f %8.2f  %-8s %s  %s  %s"
-              % (cluster, x, y, domain, " ".join("%6d" % count for count in counts), " ".join(chain_places),
-                 " ".join(leaves)))
+    for cluster, (x, y), domain, counts, chain_places, leaves, usage in table:
+        print("spare_report: %-12s %8.2f %8.2f  %-8s %s  %5d %5d  %s  %s"
+              % (cluster, x, y, domain, " ".join("%6d" % count for count in counts), len(usage["used"]),
+                 len(usage["free"]), " ".join(chain_places), " ".join(leaves)))
     if args.tsv:
         os.makedirs(os.path.dirname(os.path.abspath(args.tsv)), exist_ok=True)
         with open(args.tsv, "w") as handle:
-            handle.write("\t".join(("cluster", "x_um", "y_um", "domain") + KINDS + ("chains", "clock_nets")) + "\n")
-            for cluster, (x, y), domain, counts, chain_places, leaves in table:
+            handle.write("\t".join(("cluster", "x_um", "y_um", "domain") + KINDS + ("chains", "clock_nets")
+                                   + ("used", "free", "used_cells", "%s_um" % ORIGIN_CLUSTER,
+                                      "%s_manhattan_um" % ORIGIN_CLUSTER)) + "\n")
+            for cluster, (x, y), domain, counts, chain_places, leaves, usage in table:
                 handle.write("\t".join([cluster, "%.3f" % x, "%.3f" % y, domain] + [str(count) for count in counts]
-                                       + [" ".join(chain_places), " ".join(leaves)]) + "\n")
+                                       + [" ".join(chain_places), " ".join(leaves)]
+                                       + [str(len(usage["used"])), str(len(usage["free"])),
+                                          " ".join(usage["used"]) or "none"]
+                                       + ["%.3f" % distance for distance in distances[cluster]]) + "\n")
         print("spare_report: cluster table written to %s" % args.tsv)
+
+    # Report the spares in use
+    if used:
+        print("spare_report: %d spare cells used" % len(used))
+        print("spare_report: %-24s %-12s %-6s %-22s %s" % ("used", "cluster", "type", "master", "nets on the pins"))
+        for name, cluster, kind, _ in used:
+            print("spare_report: %-24s %-12s %-6s %-22s %s"
+                  % (name, cluster, kind, components[name]["master"], pin_nets(layout, name, chain_of)))
+        for name, _, _, stand_ins in used:
+            for pin, net in stand_ins:
+                print("spare_report: %s %s stays on the tie-%s net %s, a stand-in input"
+                      % (name, pin, layout.tie_level(net), net))
+    else:
+        print("spare_report: no spare cell used")
+
+    # Report the distances from the apb cluster
+    if origin:
+        print("spare_report: distance from cluster %s, nearest first" % ORIGIN_CLUSTER)
+        print("spare_report: %-12s %9s %9s  %-6s %10s %10s"
+              % ("cluster", "straight", "Manhattan", "domain", "free gates", "free flops"))
+        for cluster in sorted(distances, key=lambda name: (distances[name], name)):
+            free = [name for name in clusters[cluster].get("flop", []) if states.get(name) == "free"]
+            gates = [name for kind in GATES for name in clusters[cluster].get(kind, []) if states.get(name) == "free"]
+            print("spare_report: %-12s %6.1f um %6.1f um  %-6s %10d %10d"
+                  % (cluster, *distances[cluster], CLUSTER_DOMAINS.get(cluster, DEFAULT_DOMAIN), len(gates), len(free)))
 
     # Report the totals
     count_share = 100 * len(spares) / len(standard)
@@ -377,12 +524,21 @@ def run(args):
     if area_share > args.area_share:
         faults.append("spare cells take %.2f%% of the standard-cell area, above %.1f%%" % (area_share, args.area_share))
 
+    # Count the used and free spares of each type
+    print("spare_report: %-10s %5s %6s %6s" % ("type", "cells", "used", "free"))
+    for kind in GATES + ("flop", "all"):
+        names = [name for cells in clusters.values()
+                 for other in (GATES + ("flop",) if kind == "all" else (kind,)) for name in cells.get(other, [])]
+        print("spare_report: %-10s %5d %6d %6d" % (kind, len(names), sum(states.get(name) == "used" for name in names),
+                                                  sum(states.get(name) == "free" for name in names)))
+
     # Measure the reach of each type
     rows = sample_rows(layout, args.step)
     print("spare_report: reach over %d row positions, every %.1f um along %d rows"
           % (sum(len(samples) for _, samples in rows), args.step, len(rows)))
     print("spare_report: %-10s %5s  %9s %-20s  %9s %-20s" % ("type", "cells", "straight", "at", "Manhattan", "at"))
     reaches = []
+    measured = {}
     for kind in KINDS:
         if kind == "flop":
             names = [name for cluster, cells in clusters.items() if CLUSTER_DOMAINS.get(cluster, DEFAULT_DOMAIN) == DEFAULT_DOMAIN
@@ -395,12 +551,31 @@ def run(args):
             faults.append("no spare %s to measure the reach of" % label)
             continue
         straight, straight_at, manhattan, manhattan_at = farthest(rows, [layout.centre(name) for name in names])
+        measured[kind] = (names, (straight, straight_at, manhattan, manhattan_at))
         reaches.append((straight, label))
         print("spare_report: %-10s %5d  %6.1f um (%7.2f, %7.2f)  %6.1f um (%7.2f, %7.2f)"
               % (label, len(names), straight, *straight_at, manhattan, *manhattan_at))
         if straight > args.reach:
             faults.append("a row position at (%.2f, %.2f) is %.1f um from the nearest spare %s, over %.1f um"
                           % (*straight_at, straight, label, args.reach))
+
+    # Measure the reach of the free spares, reusing the figure of a type with none used
+    print("spare_report: reach of the free spares, what remains for a fix")
+    print("spare_report: %-10s %5s  %9s %-20s  %9s %-20s" % ("type", "free", "straight", "at", "Manhattan", "at"))
+    for kind in GATES + ("flop",):
+        if kind not in measured:
+            continue
+        names, reach = measured[kind]
+        label = "flop %s" % DEFAULT_DOMAIN if kind == "flop" else kind
+        free = [name for name in names if states.get(name) == "free"]
+        if not free:
+            print("spare_report: %-10s %5d  none left" % (label, 0))
+            continue
+        if len(free) < len(names):
+            reach = farthest(rows, [layout.centre(name) for name in free])
+        straight, straight_at, manhattan, manhattan_at = reach
+        print("spare_report: %-10s %5d  %6.1f um (%7.2f, %7.2f)  %6.1f um (%7.2f, %7.2f)"
+              % (label, len(free), straight, *straight_at, manhattan, *manhattan_at))
 
     # Compare the pclk flops with their registers
     for cluster, domain in CLUSTER_DOMAINS.items():
@@ -431,13 +606,14 @@ def run(args):
         return 1
     worst, worst_label = max(reaches)
     print("spare_report: PASS, %d clusters, %d spare cells (%.2f%% of the standard cells, %.2f%% of their area), "
-          "every row position within %.1f um of each type (farthest: %s)"
-          % (len(clusters), len(spares), count_share, area_share, worst, worst_label))
+          "%d of %d gates and flops used, every row position within %.1f um of each type (farthest: %s)"
+          % (len(clusters), len(spares), count_share, area_share, len(used), len(states), worst, worst_label))
     return 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Report the spare cells of a DEF and check their ties, clocks, chains and reach")
+    parser = argparse.ArgumentParser(description="Report the spare cells of a DEF, free and used, and check their ties, "
+                                                 "loads, clocks, chains and reach")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--tsv", help="write the cluster table here as well")
