@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/kit.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 # RTL in the order of design.json
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))

@@ -221,22 +221,31 @@ Registers
 ---------
 
 The registers are 32 bits wide, at byte addresses in ``paddr``. Writes honour
-``pstrb`` byte by byte. ``pprot`` is ignored.
+``pstrb`` byte by byte. ``pprot`` is ignored. This section gives interface
+version 2, which release 1.3 has. Interface versions below lists what
+version 1 (releases 1.0 to 1.2) does otherwise; INFO tells the two apart.
 
 ========== ========= ====== ===================================================
 Address    Name      Access Content
 ========== ========= ====== ===================================================
 0x000      CTRL      W      Bit 0: write 1 to start. Reads 0.
-0x004      K         RW     Bits 2:0: k for the next start. Reset value 0.
+0x004      K         RW     Bits 2:0: k for the next start, 0 to 7. Reset
+                            value 0.
 0x008      RB_COUNT  RW     Bits 8:0: N for the next start. Reset value 217.
-0x00C      STATUS    R      See below
-0x010      INFO      R      Bits 7:0: C. Bits 15:8: 1 (interface version).
+0x00C      STATUS    R, W1C See below. Only bit 10 can be written.
+0x010      INFO      R      Bits 7:0: C. Bits 15:8: 2 (interface version).
 ========== ========= ====== ===================================================
 
-Bits of K above bit 2 are ignored. A write to RB_COUNT of 0 or of more than 256
-is refused with PSLVERR and leaves the register unchanged. Writes to STATUS and
-INFO are ignored without an error. An access to any other address gets
-PSLVERR, and a read there returns 0. Unused bits read 0.
+A write to K in which any byte that ``pstrb`` enables carries a 1 in a bit
+above bit 2 (``pwdata`` bits 31:3, byte by byte) is refused with PSLVERR and
+leaves K unchanged. Bits in bytes that ``pstrb`` does not enable are not
+looked at. Any other write to K is accepted: with ``pstrb[0]`` it sets K to
+``pwdata`` bits 2:0, and without it it leaves K as it is. A write to RB_COUNT of
+0 or of more than 256 is refused with PSLVERR and leaves the register
+unchanged. Writes to INFO, and writes to STATUS other than the clear of
+ACCESS_ERR below, are ignored. A write to STATUS or INFO never gets PSLVERR. An
+access to any other address, read or write, gets PSLVERR, and a read there
+returns 0. Unused bits read 0.
 
 STATUS:
 
@@ -254,10 +263,42 @@ Bit  Name          Meaning
 8    ANCHOR_ERR    An anchor stream error (see Stream errors) since the last
                    start took effect.
 9    RESID_ERR     A residual stream error since the last start took effect.
+10   ACCESS_ERR    An access has completed with PSLVERR since the bit was
+                   last cleared. Write 1 to clear it (see below).
 ==== ============= ==========================================================
+
+ACCESS_ERR is set at the end of every access that completes with PSLVERR: a
+refused start, a refused K or RB_COUNT write, and any read or write of an
+unknown address. A STATUS read in the access right after a refused one reads
+it as 1. A write to STATUS with ``pstrb[1]`` at 1 and ``pwdata`` bit 10 at 1
+clears it at the end of that access; a STATUS write without ``pstrb[1]`` or
+with bit 10 at 0 leaves it as it is, and no write changes any other STATUS bit.
+The APB reset clears it, and a core reset alone keeps it. Software that sits
+behind a bridge that drops PSLVERR reads ACCESS_ERR to learn of a refused
+start or a refused configuration write.
 
 Bits 1 to 4, 8 and 9 come from the core through synchronizers, so they follow
 the core after two or three ``pclk`` edges.
+
+Interface versions
+~~~~~~~~~~~~~~~~~~
+
+============================ ======================= =========================
+Item                         Version 1               Version 2
+                             (releases 1.0 to 1.2)   (release 1.3)
+============================ ======================= =========================
+K write with a 1 above bit   accepted; bits above    refused with PSLVERR, K
+2 in an enabled byte         bit 2 are ignored (a    unchanged
+                             write of 8 gives k = 0)
+STATUS bit 10 (ACCESS_ERR)   reads 0                 set by every access that
+                                                     completes with PSLVERR,
+                                                     cleared by a write of 1
+                                                     with ``pstrb[1]``
+INFO bits 15:8               1                       2
+============================ ======================= =========================
+
+Everything else in this document holds for both versions. Release 1.3 has
+version 2 by a change in metal layers only on release 1.2's layouts.
 
 APB timing
 ~~~~~~~~~~
@@ -365,7 +406,7 @@ Core reset alone (``rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The core drops every slot, group, pass and stored estimate. After the reset the core is not armed and needs a start. The
-APB registers keep their contents, CORE_READY reads 0 while the core is in
+APB registers keep their contents (ACCESS_ERR included), CORE_READY reads 0 while the core is in
 reset, and a start is refused meanwhile. A core reset that meets a pending
 start clears PENDING and sets START_LOST, and that start never takes effect.
 A core reset can never cause a start on its own.
@@ -373,7 +414,7 @@ A core reset can never cause a start on its own.
 APB reset alone (``presetn``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-K, RB_COUNT, PENDING and START_LOST return to their reset values. The core
+K, RB_COUNT, PENDING, START_LOST and ACCESS_ERR return to their reset values. The core
 keeps running with its active configuration and its traffic is not disturbed.
 A start whose handshake is in flight either takes effect whole, with the
 configuration that was written, or not at all. An APB reset can never cause a

@@ -1,0 +1,1 @@
++test=apb_v2

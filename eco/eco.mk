@@ -1,0 +1,96 @@
+# Register fix in metal only (release 1.3): interface version 2
+#
+# The frozen RTL, bench and model stay as release 1.2 made them. The patches
+# in eco/ are applied to copies under $(V2_DIR), and the design file of
+# version 2 names those copies.
+
+V2_DIR = build/v2
+V2_PATCHES = $(sort $(wildcard eco/*.patch))
+V2_SOURCES = $(wildcard rtl/*.v) tb/chest_tb.sv $(wildcard model/*.py)
+
+v2-sources: $(V2_DIR)/design.json
+
+$(V2_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "v2: patching copies of the RTL, bench and model in $(V2_DIR)"
+	rm -rf $(V2_DIR)/rtl $(V2_DIR)/tb $(V2_DIR)/model
+	mkdir -p $(V2_DIR)
+	cp -r rtl tb model $(V2_DIR)/
+	set -e; for p in $(V2_PATCHES); do echo "v2: $$p"; patch -s -p1 -d $(V2_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(V2_DIR) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
+
+.PHONY: v2-sources
+
+# Synthesize the patched RTL with the frozen design's settings. This netlist
+# is not laid out: it is the reference of the fixed layouts' equivalence.
+V2_SYNTH = $(V2_DIR)/synth/$(TOP).v
+
+v2-synth: $(V2_SYNTH)
+
+$(V2_SYNTH): $(RTL_FILES) eco/rtl.patch tools/synth.tcl $(SDC_FILE) | $(V2_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(V2_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(V2_DIR)/synth
+
+.PHONY: v2-synth
+
+# Hold the base layouts to release 1.2's files
+BASE_SUMS = eco/base_checksums.txt
+BASE_BUILD = $(if $(filter wide,$(OUTLINE)),build,build/$(OUTLINE))
+
+base-check:
+	python3 scripts/base_check.py --sums $(BASE_SUMS) --build build --outline $(OUTLINE)
+
+# Map the fix onto the base layout's spares and route it
+MFIX_BUILD = $(BASE_BUILD)/mfix
+MFIX_MAP = $(MFIX_BUILD)/map
+MFIX_SCRIPTS = flow/mfix.tcl $(addprefix flow/,settings.tcl open.tcl clocks.tcl modes.tcl timing.tcl area.tcl) $(OUTLINE_SETUP)
+MFIX_LIBS = $(LIB_SS)
+
+mfix: $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).odb
+	$(MAKE) OUTLINE=$(OUTLINE) LAYOUT_BUILD=$(MFIX_BUILD) -o $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).odb \
+	    $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).gds $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).png views
+
+$(MFIX_BUILD)/final/$(LAYOUT_DESIGN).odb: $(BASE_BUILD)/final/$(LAYOUT_DESIGN).odb $(BASE_SUMS) scripts/base_check.py \
+        scripts/eco_map.py scripts/logic_sim.py $(MFIX_SCRIPTS) $(LAYOUT_SDCS) | $(V2_SYNTH)
+	$(MAKE) OUTLINE=$(OUTLINE) base-check
+	rm -rf $(MFIX_BUILD)/final $(MFIX_BUILD)/views $(MFIX_MAP)
+	mkdir -p $(MFIX_MAP) $(MFIX_BUILD)/final
+	python3 scripts/eco_map.py --netlist $(BASE_BUILD)/final/$(LAYOUT_DESIGN).v --def $(BASE_BUILD)/final/$(LAYOUT_DESIGN).def \
+	    --lib $(MFIX_LIBS) --tcl $(MFIX_MAP)/connect.tcl --record $(MFIX_MAP)/mapping.tsv | tee $(MFIX_MAP)/eco_map.log
+	@grep -q "^eco_map: PASS" $(MFIX_MAP)/eco_map.log
+	LAYOUT_BUILD=$(MFIX_BUILD) MFIX_BASE=$(BASE_BUILD) MFIX_CONNECT=$(MFIX_MAP)/connect.tcl \
+	    $(call run_stage,flow/mfix.tcl,$(MFIX_BUILD)/final/mfix.log)
+
+.PHONY: base-check mfix
+
+# Report the wiring that the fix changed, by layer
+MASK_LAYERS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9
+
+mask-report:
+	@mkdir -p $(MFIX_BUILD)/checks
+	python3 scripts/mask_diff.py --base $(BASE_BUILD)/final/$(LAYOUT_DESIGN).def --fixed $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).def \
+	    --layers $(MASK_LAYERS) --nets $(MFIX_BUILD)/checks/mask_nets.tsv
+
+# Whole sign-off of a fixed layout: the base rebuilt and held to release 1.2,
+# the fix, the sign-off command and the own checks. The floorplan check reads
+# the base's placed DEF, which the fix leaves as it is.
+MFIX_OWN_CHECKS = scan-flush xcheck util-vt spare-report slack-report views-check
+
+define signoff_eco_recipe
+	@echo "signoff: $(1) base held to release 1.2, register fix, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) OUTLINE=$(1) finish
+	$(MAKE) v2-synth
+	$(MAKE) OUTLINE=$(1) mfix
+	status=0; \
+	signoff run $(2) || status=1; \
+	$(MAKE) OUTLINE=$(1) -k base-check check-floorplan mask-report || status=1; \
+	$(MAKE) OUTLINE=$(1) LAYOUT_BUILD=$(3) -k $(MFIX_OWN_CHECKS) || status=1; \
+	exit $$status
+endef
+
+signoff-eco:
+	$(call signoff_eco_recipe,wide,signoff/chest_eco.toml,build/mfix)
+
+signoff-compact-eco:
+	$(call signoff_eco_recipe,compact,signoff/chest_compact_eco.toml,build/compact/mfix)
+
+.PHONY: mask-report signoff-eco signoff-compact-eco
