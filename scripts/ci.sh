@@ -29,6 +29,13 @@ step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py --out bu
 # Run the bench, the mutants and coverage under sign-off
 step function signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
 
+# Patch the copies of interface version 2 and run its bench, mutants and
+# coverage under both fixed layouts' configurations, which share the design file
+step v2-sources make v2-sources
+step v2-model python3 build/v2/model/test_model.py
+step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_v2_function
+step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,design,bench --out build/signoff/ci_v2_compact_function
+
 # Run the flow through placement
 step synthesis make synth
 step placement make place
