@@ -586,14 +586,15 @@ def run(args):
                      if not name.startswith("spare_") and {"CLK", "D"} <= set(layout.master(name)["pins"])
                      and layout.clock_port(layout.net_of.get((name, "CLK")), gates=True) == domain]
         x, y = statistics.fmean(layout.centre(name)[0] for name in names), statistics.fmean(layout.centre(name)[1] for name in names)
+        free = sum(states.get(name) == "free" for name in names)
         if registers:
             median = (statistics.median(layout.centre(name)[0] for name in registers),
                       statistics.median(layout.centre(name)[1] for name in registers))
-            print("spare_report: flop %-5s %d in cluster %s at (%.2f, %.2f), %.1f um from the median (%.2f, %.2f) of %d %s registers"
-                  % (domain, len(names), cluster, x, y, math.dist((x, y), median), *median, len(registers), domain))
+            print("spare_report: flop %-5s %d in cluster %s (%d free) at (%.2f, %.2f), %.1f um from the median (%.2f, %.2f) of %d %s registers"
+                  % (domain, len(names), cluster, free, x, y, math.dist((x, y), median), *median, len(registers), domain))
         else:
-            print("spare_report: flop %-5s %d in cluster %s at (%.2f, %.2f), no %s registers to compare with"
-                  % (domain, len(names), cluster, x, y, domain))
+            print("spare_report: flop %-5s %d in cluster %s (%d free) at (%.2f, %.2f), no %s registers to compare with"
+                  % (domain, len(names), cluster, free, x, y, domain))
 
     # Give the verdict
     for fault in faults[:args.shown]:
