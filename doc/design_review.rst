@@ -270,3 +270,63 @@ that review's. The runs are in ``runs/10_respin.rst``.
        above +10.0 ps. The repair may not take setup under 10 ps.
      - Run 26: sign-off's least hold slack at FF, +11.7 ps (wide) and
        +10.5 ps (compact)
+
+Review of the register fix
+--------------------------
+
+The plan's section Register fix in metal only (interface version 2 in
+release 1.3) was reviewed where the fix meets the rest of the design and
+its sign-off, without running a flow. Findings 21 to 24 below are that
+review's. The runs are in ``runs/12_register_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21. The base checksums had no source: taken from a tree that already
+       holds the fix's scripts, the check would compare a rebuild with
+       itself. The router's own database can't be the frozen start either,
+       since sign-off's tools don't read it.
+     - serious
+     - The reference checksums come from a build of a clean clone of
+       ``843f7ea`` by ``scripts/base_reference.sh``, committed with that
+       script. ``make base-check`` holds the base to them and stops the fix
+       when they differ. ``[frozen]`` starts from the base's final DEF.
+     - Run 28: the reference build and the base builds of both outlines,
+       equal in all seven files; the fault ``base_changed``; run 30: the
+       frozen check of both fixed layouts
+   * - 22. With ``rtl/`` and ``tb/`` at version 1, sign-off would compare the
+       fixed netlist with version 1 and run the version 1 bench, which
+       expects a K write of 0xFFFFFFFA to give k = 2, INFO's version 1 and no
+       STATUS bit above 9, and the new logic would never be exercised.
+     - serious
+     - Each fixed layout's configuration names the version 2 design file,
+       which lists the patched RTL, bench and model that make writes under
+       ``build/v2/`` before any sign-off run of it, CI included.
+     - CI's ``v2-function`` and ``v2-compact-function`` steps; run 30: the
+       whole sign-offs of both fixed layouts (``bench``, ``gatesim``,
+       ``rtl``, ``equiv``, coverage and mutants on version 2)
+   * - 23. ``prdata[10]`` was listed as an allowed constant output, and an
+       allow entry that matches nothing fails the structure check. A
+       constant port may also have no port buffer.
+     - minor
+     - The fixed layouts' configurations list no ``prdata[10]``. The port
+       already had a port buffer fed by a tie cell, so the fix moves that
+       buffer's input to the new read term; no spare buffer is needed.
+     - Run 30: sign-off's ``structure`` and ``electrical`` checks on both
+       fixed layouts
+   * - 24. The estimate of 10 to 40 gates was low (about 22 to 48), while the
+       ``apb`` and ``ctrl`` clusters hold 24 gates with four NOR2. The K
+       refusal term of PSLVERR must not reuse the K write enable, which
+       holds PREADY and ``pstrb[0]``.
+     - minor
+     - The gates are counted by kind before mapping (22: 12 NOR2, 6 NAND2,
+       3 INV, 1 OAI22, with the RB_COUNT check's strobed bits 31:9 reused),
+       and the clusters are taken in the spare report's order of distance.
+       The refusal uses the write phase and ``hit_k``.
+     - Run 30: the mapping tables and the spare reports of both fixed
+       layouts (four clusters each)

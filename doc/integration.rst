@@ -332,6 +332,85 @@ database of the release build, which is not committed: rebuild it from the
 release commit with ``make finish`` (``OUTLINE=compact`` for the compact
 outline), which gives the same final DEF again.
 
+Register fix (release 1.3)
+--------------------------
+
+Release 1.3 is release 1.2's layouts of both outlines with the APB
+registers at interface version 2, made in metal only. Every cell, fill cell,
+pin and supply shape of 1.2 stays where it was. Software tells the two
+versions apart by INFO bits 15:8 (1 or 2).
+
+Register map
+~~~~~~~~~~~~
+
+========== ========= ====== ===================================================
+Address    Name      Access What version 2 changes
+========== ========= ====== ===================================================
+0x004      K         RW     A write with a 1 above bit 2 in an enabled byte
+                            gets PSLVERR and leaves K as it was (version 1
+                            took bits 2:0 and ignored the rest)
+0x00C      STATUS    R, W1C Bit 10 ACCESS_ERR: set by every access that
+                            completes with PSLVERR, cleared by a STATUS write
+                            with ``pstrb[1]`` and bit 10 at 1, by the APB reset,
+                            and not by a core reset
+0x010      INFO      R      Bits 15:8 read 2
+========== ========= ====== ===================================================
+
+The interface's section Registers gives the whole map. With a bridge that
+drops PSLVERR, read ACCESS_ERR after each start and configuration write,
+and clear it with a STATUS write of 0x400 with ``pstrb`` 0x2. Register
+programming above is unchanged otherwise.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The fix takes 22 spare gates and one ``pclk`` spare flop in each outline
+(``spare_apb_flop_0``, which stays on chain 16). An AOI22 stands in for a
+NOR2 four times and an OAI22 for a NAND2 once. The port buffer of
+``prdata[10]`` was already there, fed by a tie cell, and now takes the
+STATUS bit, so both BUFx2 of the ``apb`` cluster stay free.
+
+========= ==================================== =======================================
+Outline   Clusters used (cells, distance from  Free after the fix
+          the ``apb`` cluster)
+========= ==================================== =======================================
+wide      ``apb`` (10, incl. the flop),        565 of 588 gates and flops: 123 INV,
+          ``ctrl`` (6, 5.1 um), ``g20`` (4,    84 BUF, 79 NAND2, 76 NOR2, 38 AOI22,
+          44.8 um), ``lane2`` (3, 62.0 um)     40 OAI22, 42 XOR2, 83 flops (1 on pclk)
+compact   ``apb`` (10, incl. the flop),        453 of 476: 99 INV, 68 BUF, 63 NAND2,
+          ``g15`` (6, 2.7 um), ``ctrl`` (4,    60 NOR2, 30 AOI22, 32 OAI22, 34 XOR2,
+          5.9 um), ``g12`` (3, 34.5 um)        67 flops (1 on pclk)
+========= ==================================== =======================================
+
+Near the APB registers some row positions now lie up to 76 um from a free
+NOR2 or AOI22 and 60 um from a free NAND2 or OAI22 in the wide outline, and
+up to 56 um from a free NOR2 or AOI22 in the compact. Every other kind is
+still within 30 um of every row position. ``make
+spare-report`` on the fixed layout lists each used spare with its nets, the
+counts used and free, and the reach over the free spares.
+
+Layers changed
+~~~~~~~~~~~~~~
+
+The fix reroutes the 22 new nets and the 26 existing nets that gained or
+lost a pin, on M1 to M7. The masks of M1 to M7 and of the vias V1 to V6
+change; M8, M9, V7 and V8, which hold only the supply grid, are unchanged,
+as are the cells and fill. In the compact layout the router also moved one
+jog of the untouched port net ``pwdata[4]`` by 0.048 um. ``make mask-report``
+gives the nets changed on each layer.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make mfix`` (``OUTLINE=compact`` for the compact outline) writes the views
+of the fixed layout into ``build/mfix/views/`` (``build/compact/mfix/views/``),
+with the same files as release 1.2. The abstract ``chest.lef`` is byte for
+byte release 1.2's in both outlines, so a floorplan of the SoC built on 1.2
+holds. The Liberty models, the netlist, the SPEF and the GDS are new, and
+the timing of the APB ports that the fix touched (``pslverr``, ``prdata[8]``
+to ``prdata[10]``, and the inputs ``psel``, ``penable``, ``pwrite``, ``paddr``,
+``pstrb`` and ``pwdata``) must be read from them.
+
 Compact outline
 ---------------
 

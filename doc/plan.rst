@@ -494,3 +494,131 @@ Rebuilding the start of a fix
 Routed databases are not committed. A metal-only fix starts from the routed
 database of the release build, rebuilt from the release commit: the flow
 runs at fixed thread counts and gives the same final DEF again.
+
+Register fix in metal only (release 1.3)
+----------------------------------------
+
+Release 1.3 gives the APB registers interface version 2 (see the
+interface's section Interface versions) by a change in metal only on
+release 1.2's routed layouts of both outlines. The base layers of 1.2 are
+taken as made: every cell, fill cell and pin stays where 1.2 put it, and the
+change is made by reconnecting spare cells. The runs are in
+``runs/12_register_fix.rst``.
+
+Frozen design and base
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, bench, cases and flow that build 1.2 stay as they are, so that
+make rebuilds 1.2's base databases. The RTL, bench and model changes are
+patches in ``eco/`` that make applies to copies in ``build/v2/``, and the
+design file of version 2 (``build/v2/design.json``) names those copies. The
+patched RTL is synthesized with the frozen design's settings into
+``build/v2/synth/``. That netlist is not laid out: it is the reference of
+the fixed layouts' equivalence, and the gate-level bench runs on it.
+
+The base of each outline is held to 1.2 by the SHA-256 of its synthesized
+netlist and of each outline's final DEF, netlist and SPEF, taken from a
+build of a clean clone of the release commit ``843f7ea``, which holds none of
+the scripts of this fix. ``scripts/base_reference.sh`` made
+``eco/base_checksums.txt``, and ``make base-check`` compares a base build with
+it. The fix stops when the base differs, so a script added for 1.3 that
+changes the base is caught before it is used.
+
+Gates of the fix
+~~~~~~~~~~~~~~~~
+
+Synthesis of the patched RTL gives 83 cells in the cones of the changed
+points (PSLVERR, ``prdata[8]`` to ``prdata[10]``, the K register's inputs and
+the new register), against 72 in the frozen netlist's same cones. Synthesis
+builds the K check anew, from four OR5 cells, where the frozen netlist
+already has the RB_COUNT range check's OR of the strobed bits 31:9. The fix
+reuses that net, and every other net that it needs, found by its function:
+
+========================= ===================================================
+Existing net              Function
+========================= ===================================================
+``hit_status``, its       ``paddr`` is STATUS
+inverse
+``hit_k``, ``hit_info``   ``paddr`` is K, INFO
+write phase               ``psel & penable & pwrite``
+write access              the write phase with PREADY, the synchronized APB
+                          reset
+reset active              the inverse of PREADY
+strobed high bits         a 1 in ``pwdata`` bits 31:9 in an enabled byte
+``pstrb[0]``, its         the input buffers' outputs, and the inverse that
+inverse, ``pstrb[1]``     the RB_COUNT merge has
+``pwdata`` 3 to 8, 10     the input buffers' outputs
+========================= ===================================================
+
+With those, version 2 takes 22 two-input gates and one register, which is
+within the estimate of 22 to 48:
+
+============================ ===== ==============================================
+Part                         Gates Function
+============================ ===== ==============================================
+K value check                7     OK = no 1 in bits 7:3 with ``pstrb[0]``, none
+                                   in bit 8 with ``pstrb[1]``, and none in the
+                                   strobed high bits (2 NOR2 and a NAND2 for
+                                   bits 6:3, an OAI22 for byte 0, a NAND2 for
+                                   bit 8, a NAND2 and a NOR2 to join them)
+K write                      2     ``pstrb[0] & OK`` in place of ``pstrb[0]``
+                                   at the K write enable, which also holds
+                                   PREADY (an INV and a NOR2)
+PSLVERR                      4     the old term OR ``write phase & hit_k &
+                                   !OK``; the refusal uses the write phase,
+                                   not the K write enable, which holds PREADY
+                                   and ``pstrb[0]``
+ACCESS_ERR                   6     D = PREADY & (PSLVERR | ACCESS_ERR &
+                                   !clear), clear = write access & hit_status
+                                   & ``pstrb[1]`` & ``pwdata[10]``
+STATUS bit 10                1     ``hit_status & ACCESS_ERR``, a NOR2 of the
+                                   inverses, into the port's existing buffer
+INFO version                 2     the INFO term leaves bit 8 (its pin moves
+                                   to a tie-low net) and joins bit 9
+============================ ===== ==============================================
+
+By kind that is 12 NOR2, 6 NAND2, 3 INV and 1 OAI22. D takes the ungated
+PSLVERR, because PREADY, which ANDs into D, is the inverse of the APB reset.
+The spare flop has only QN, so it stores ACCESS_ERR's next value and the
+logic takes its inverse from QN, as the synthesized register does. The
+flop has no reset pin, so the APB reset enters through D, as for the other
+APB registers. It is one of the ``apb`` cluster's two ``pclk`` flops, already
+on a ``pclk`` leaf and on chain 16, so full scan and the domain are kept and
+no clock wire is added. ``prdata[10]`` already had a port buffer, fed from a
+tie cell, so its input moves to the new read term and no spare buffer is
+needed for it.
+
+The ``apb`` and ``ctrl`` clusters hold four NOR2, four NAND2, two AOI22 and two
+OAI22, so the nearest clusters of the spare report are used as well, an
+AOI22 standing in for a NOR2 and an OAI22 for a NAND2. ``scripts/eco_map.py``
+maps the gates in order, those beside the new register and the read data
+first, each on the nearest free spare of its kind or a stand-in. It checks
+the six changed nets against version 2 on 4,096 APB access patterns before
+it writes the connections, and stops, with the count by kind against the
+spares in reach, when the six nearest clusters can't hold the change.
+
+Routing and hold
+~~~~~~~~~~~~~~~~
+
+``flow/mfix.tcl`` makes the connections on the base's final database, checks
+that no cell was added, removed, resized or moved, takes the wires off
+every net whose pins changed, and routes those nets alone. The new nets
+and the nets that gained or lost a pin are the only ones rerouted. Signals
+stay on M1 to M7, so the supply layers M8 and M9 and the vias to and
+between them are unchanged. The new paths start at APB inputs and end at
+the new register, the K register and the APB outputs. Their least hold
+slack at FF in the flow's extraction is about 38 ps (PSLVERR from
+``pwdata[10]`` to ACCESS_ERR's D in the wide layout), so no spare buffer is
+needed for hold.
+
+Sign-off of the fix
+~~~~~~~~~~~~~~~~~~~
+
+Each outline's fix has its own configuration, ``signoff/chest_eco.toml`` and
+``signoff/chest_compact_eco.toml``. Each includes the outline's locked limits
+unchanged, names the version 2 design file, takes the patched RTL's netlist
+as ``files.synth``, and lists no ``prdata[10]`` among the constant outputs.
+Its ``[frozen]`` table starts from the base's final DEF, keeps the base
+layers, pins and outline, and holds the layers M8, M9, V7 and V8. Its own
+goals are no cell added and none removed. Every target of 1.2 stays, with
+the hold at FF of at least +10.0 ps and the drop of at most 2.0% per rail.

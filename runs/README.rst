@@ -8,7 +8,8 @@ netlist, unchanged. Timing is at SS for setup and FF for hold, with 5% OCV
 and the specification's uncertainty, from the flow's own report of the last
 stage reached (ideal clocks at placement, the tree and the routes' estimates
 at global route, the tree and extracted wires at GDS). Overflow is of the
-trial or real global route, in gcell edges over the reserve. DRC is the
+trial or real global route, in gcell edges over the reserve; stage "fix"
+is the metal-only fix on a routed base, whose route is incremental. DRC is the
 detailed router's count. Area is the standard-cell area of the synthesized
 netlist. The records beside this file explain the runs that decided
 something.
@@ -47,6 +48,12 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 26  compact Tie nets renamed, signed off              GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
 27  wide    Release 1.2, from a clean clone           GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
 27  compact Release 1.2, from a clean clone           GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
+28  wide    Base rebuilt, equal to 1.2's checksums    GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
+28  compact Base rebuilt, equal to 1.2's checksums    GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
+29  wide    Register fix, stopped at the first pin     fix       n/a        n/a        n/a        n/a      n/a   6,254
+30  wide    Register fix in metal only, signed off     GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
+30  compact Register fix in metal only, signed off     GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
+31  wide    Fix routed on M1 to M5, not kept           fix       n/a        n/a        n/a        n/a      n/a   6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -75,6 +82,11 @@ Records:
 - ``11_release_1_2.rst``: release 1.2 (run 27), both outlines from a clean
   clone, equal to run 26, their sign-off and release verdicts, and further
   DRC draws
+- ``12_register_fix.rst``: the register fix in metal only (runs 28 to 31):
+  the base held to release 1.2 by checksums, the gate mapping onto spares,
+  the spares used and left, hold on the new paths, the masks changed, the
+  frozen check, the whole sign-offs of both fixed layouts and the runs that
+  stopped or were not kept
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml

@@ -30,3 +30,19 @@ chest_compact,setup_slack_ns,0.01946
 chest_compact,synth_cells,40039
 chest_compact,timed_endpoints,45242
 chest_compact,wire_length_um,514263
+chest_eco,bench_slot_cycles,21708
+chest_eco,bench_symbol_cycles,15741
+chest_eco,cell_area_um2,8675.23
+chest_eco,core_area_um2,59204.1
+chest_eco,die_area_um2,63502.1
+chest_eco,die_aspect,1.2
+chest_eco,excepted_endpoints,126
+chest_eco,exceptions,23
+chest_eco,hold_slack_ns,0.012161
+chest_eco,max_delays_ns,15.6276
+chest_eco,period_ns,0.8138
+chest_eco,power_mw,99.951
+chest_eco,setup_slack_ns,0.016584
+chest_eco,synth_cells,40225
+chest_eco,timed_endpoints,45278
+chest_eco,wire_length_um,551073

@@ -14,85 +14,81 @@ design: the wide die (276.048 x 230.040 um) and a compact die
 |---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit `843f7ea`. From a clean clone of that commit, with the
-locked limits present for the lock check, `make signoff` and `make
-signoff-compact` each gave **SIGNOFF PASS** (`chest` 30 passed with its
-record 18 of 18, `chest_compact` 30 passed with its record 17 of 17), and
-every own check passed in both outlines. `signoff run --release` on each
-configuration, on the same build, gave **SIGNOFF PASS** with nothing open.
-The clean build's final DEF, netlist and SPEF are byte for byte those of
-run 26 in both outlines, so a metal-only fix can start from a database
-rebuilt from this commit. The record is
-[runs/11_release_1_2.rst](runs/11_release_1_2.rst).
+Release 1.3 gives the APB registers interface version 2 on release 1.2's
+base layers, in both outlines, by a change in metal only. Version 2 refuses
+a K write with a 1 above bit 2 in an enabled byte (PSLVERR, K unchanged),
+adds STATUS bit 10 ACCESS_ERR (set by every access completed with PSLVERR,
+write 1 to clear, kept through a core reset), and reads 2 in INFO bits 15:8.
+[doc/interface.rst](doc/interface.rst) specifies it, with a table of what
+differs from version 1.
 
-Release 1.2 lays out both outlines again from the RTL frozen at `36e6766`
-and the synthesized netlist of releases 1.0 and 1.1, with the same dies,
-pins, constraints, clocks and modes, for three things the SoC needs:
+- **Base held to 1.2.** `rtl/` (last changed at `36e6766`), the bench, the
+  cases and both outlines' limits stay as release 1.2 made them, so make
+  rebuilds 1.2's base layouts.
+  `make base-check` compares the base's synthesized netlist and each
+  outline's final DEF, netlist and SPEF with SHA-256 sums taken from a build
+  of a clean clone of `843f7ea` (`eco/base_checksums.txt`, made by
+  `scripts/base_reference.sh`), and the fix stops when they differ.
+- **Version 2 as patches.** The RTL, bench and model changes are patches in
+  `eco/` that `make v2-sources` applies to copies in `build/v2/`; the patched
+  RTL is synthesized with the same settings into `build/v2/synth/` and is not
+  laid out.
+- **The fix.** `make mfix` maps the change onto spare cells of the base's
+  final database: 22 gates (12 NOR2, 6 NAND2, 3 INV, 1 OAI22, four AOI22
+  and one OAI22 standing in) and one `pclk` spare flop for ACCESS_ERR, from
+  four clusters in each outline. No cell is added, removed, moved or resized,
+  fill included. It routes only the 48 nets whose pins changed (22 new), on
+  M1 to M7, and writes the database, DEF, GDS and views. M8, M9, V7 and V8
+  are unchanged; the abstract LEF is byte for byte 1.2's in both outlines.
+- **Sign-off.** `signoff/chest_eco.toml` and `signoff/chest_compact_eco.toml`
+  include each outline's locked limits, name the version 2 design file, and
+  freeze the base layers, pins, outline and M8, M9, V7, V8 against the base's
+  checked final DEF, with goals of no cell added and none removed.
 
-- **Static drop.** The wide outline's grid was designed from the drop map of
-  its own routed layout. An M9 strap of each net now stands within 3.0 um of
-  every row end in both outlines, and the block's own drop is at most 2.0%
-  per rail, a third of the 3% left for the SoC's grid.
-- **Hold margin.** The ECO stage repairs hold on the routed wires below
-  11 ps in both outlines, so sign-off's least hold slack at FF is above
-  +10 ps. Hold inside a block reads 4 to 6 ps worse in the SoC's flat
-  timing, so this leaves the SoC at least 4 ps.
-- **Spare cells.** Both outlines hold spare cells in the base layers, so
-  that a functional fix found after the base masks are made can be made in
-  metal only: 42 clusters (672 cells, 1.15% of the cells, 0.94% of their
-  area) in the wide outline and 34 (544 cells, 0.97%, 0.77%) in the compact.
-  Each cluster has three inverters, two buffers, two NAND2, two NOR2, an
-  AOI22, an OAI22, an XOR2, two scan flops and its own tie cells. The spare
-  flops are clocked by their own domain's tree and stitched into its chains
-  from the start, so a fix connects only D and QN. Every row position lies
-  within 30 um of a cell of each kind. The integration notes list the
-  clusters, chains and clock nets, and `make spare-report` checks them.
+The record is [runs/12_register_fix.rst](runs/12_register_fix.rst). The wide
+figures below are from the whole sign-off of run 30 (`signoff run
+signoff/chest_eco.toml --record`), which gave **SIGNOFF PASS** (30 passed,
+frozen 7 of 7 and goals 13 of 13 among them), made on the code of commit
+`a9d5462`. The compact figures are the flow's own report of run 30 and
+sign-off's checks that ran on it; its whole sign-off is part of the release
+run.
 
-The figures below are from run 26 of [runs/](runs/README.rst), built from
-the code of commit `f562462`, which release 1.2 keeps unchanged. Its whole
-sign-offs (`signoff run ... --record`) gave **SIGNOFF PASS** for both
-outlines and its own checks all passed, and the release build of run 27
-repeated them. The record is [runs/10_respin.rst](runs/10_respin.rst).
-
-| Target | Specification | Wide, run 26 | Compact, run 26 | State |
+| Target | Specification | Wide fix, run 30 (sign-off) | Compact fix, run 30 (flow) | State |
 |---|---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup +17.0 ps at SS | setup +19.5 ps at SS | met |
-| Hold | at SS and FF, 10 ps uncertainty | +11.7 ps at FF, +32.4 ps at SS | +10.5 ps at FF, +33.7 ps at SS | met |
-| Hold margin for the SoC | at least +10.0 ps at FF in sign-off, ports included | +11.7 ps (`m_cov_tready`) | +10.5 ps (a scan input) | met |
-| Scan shift | 100 MHz on both clocks | least setup +1,089.5 ps | least setup +1,238.6 ps | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes | every port path met in both modes | met |
-| Port registers | within 30 ps of the mean clock arrival | 7.8 ps at SS, 5.7 ps at FF | 12.4 ps at SS, 13.3 ps at FF | met |
-| Interpolation of one slot | at most 30,720 cycles (25 us) | 21,708 cycles | 21,708 cycles | met |
-| Covariance of one DMRS symbol | at most 43,868 cycles (35.7 us) | 15,741 cycles | 15,741 cycles | met |
-| Outline | wide: frozen die of 63,500 to 63,504 um2; compact: at most 52,600 um2 inside it | 276.048 x 230.040 um (63,502.1 um2) | 228.636 x 230.040 um (52,595.4 um2) | met |
-| Cells | about 49,000 planned | 39,875 synthesized, 58,369 after layout | 56,011 after layout | corrected to the measured size |
-| Spare cells | about 1% of cells, at most about 2% of cell area, within about 30 um of every row position | 672 (1.15%, 0.94%), 28.7 um | 544 (0.97%, 0.77%), 29.2 um | met |
-| SLVT share | at most 35% of cells | 10.4% | 9.7% | met |
-| Layers | M1 to M7 for signals, M8 and M9 for power | 0 routing violations | 0 routing violations | met |
-| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | VDD 1.08%, VSS 0.92% | met, estimate |
-| Slew, load, fanout | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over, worst 0.240 ns | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows, and on three more draws | 0 judged markers on 111 of 552 windows, and on three more draws | met, sampled |
-| LVS | pins and ports on their nets | passed (metal traced to cell pins) | passed | met |
-| Verification | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same bench and RTL | met |
-| Completion test | back-to-back accumulator updates at full rate | bench run `accumulate` | the same | met |
-| Power | none stated | 99.95 mW on the workload at TT | 99.54 mW | estimate |
+| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup +16.6 ps at SS | setup +17.5 ps at SS | met |
+| Hold | at SS and FF, 10 ps uncertainty | +12.2 ps at FF, +32.4 ps at SS | +11.0 ps at FF, +31.4 ps at SS | met |
+| Hold margin for the SoC | at least +10.0 ps at FF in sign-off, ports included | +12.2 ps | +11.0 ps (flow) | met (wide), sign-off pending (compact) |
+| Hold on the new paths | fixed with spares where short | +37.9 ps at FF (flow), no buffer needed | +32.8 ps at FF (flow) | met |
+| Scan shift | 100 MHz on both clocks | least setup +1,022 ps (`pslverr`) | +1,165.6 ps (flow) | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes | every port path met in the flow | met |
+| Port registers | within 30 ps of the mean clock arrival | 7.1 ps at SS, 5.7 ps at FF | pending the release run | met (wide) |
+| Interpolation of one slot | at most 30,720 cycles | 21,708 cycles | the same RTL | met |
+| Covariance of one DMRS symbol | at most 43,868 cycles | 15,741 cycles | the same RTL | met |
+| Cells | none added, none removed | 0 added, 0 removed, 0 moved or resized (frozen check) | 0 (the fix's own check) | met |
+| Base layers, pins, outline, M8, M9, V7, V8 | unchanged from 1.2 | 0 changes in each (frozen check) | pending the release run | met (wide) |
+| Nets rerouted, masks changed | reported | 48 nets; M1 to M7 and V1 to V6 | 49 nets (one jog of `pwdata[4]` moved); M1 to M7 and V1 to V6 | reported |
+| SLVT share | at most 35% of cells | 10.4% | 9.7% (own check) | met |
+| Layers | signals on M1 to M7, no routing violation | 0 violations, 0 nets above M7 | 0 violations (router) | met |
+| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | pending the release run | met (wide), estimate |
+| Slew, load | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over (flow) | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows | pending the release run | met (wide), sampled |
+| LVS | pins and ports on their nets | passed | pending the release run | met (wide) |
+| Verification of version 2 | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same bench and RTL | met |
+| Power | none stated | 99.95 mW on the workload at TT | pending the release run | estimate |
 
-What is closed: every target above in both outlines, at sign-off and in the
-project's own checks (the floorplan check, the scan flush through all 17
-chains, the four-state check, utilization and SLVT, the spare report, the
-slack report and the hand-off views check). Each own check failed once on a
-planted fault in sign-off's faults check. No item is open, so the project
+What is closed: the wide fix, at sign-off and in every own check (the
+floorplan check, base check, mask report, scan flush through all 17 chains,
+four-state check, utilization and SLVT, spare report, slack report and views
+check). The compact fix passed every own check too. What is open until
+the release run: the compact fix's whole sign-off; sign-off's structure,
+equivalence and RTL checks already passed on it. CI runs the version 2
+bench, mutants and coverage under `chest_eco`, and the bench under
+`chest_compact_eco`. No item is pending at the sign-off tool, so the project
 has no `signoff/pending` list.
 
-What the re-spin cost against release 1.1: the hold repair on the routed
-wires added 2,742 cells in the wide outline (none in 1.1) and 2,706 in the
-compact (1,719 in 1.1). With the spares, the wide layout has 3,872 more
-cells, 309 um2 more cell area and 0.56 mW more power (99.95 against
-99.39 mW); the compact layout has 886 more cells, 120 um2 more cell area and 0.61 mW less power (99.54 against 100.15 mW).
-
-Which figures are estimates or samples:
+Which figures are estimates or samples, in both releases' layouts:
 
 - The SRAM macros have only a typical timing view, derated by 10%, and
   their power is taken as stated in the specification, so every timing path
@@ -101,7 +97,8 @@ Which figures are estimates or samples:
   supply; the SoC's own drop to those shapes comes on top.
 - The DRC deck runs on a sample of the windows in each run (135 of 672 in
   the wide die, 111 of 552 in the compact).
-- Sign-off's RTL check rests about 700 of 32,426 compare points on random
+- Sign-off's RTL check rested about 700 of 32,426 compare points (release
+  1.2's run) on random
   cycles, not on a proof.
 - One control mutant survives (`rtl/cov_engine.v:202`, `|stage_valid`). It is
   redundant by a reading of the RTL, not by proof.
@@ -110,14 +107,34 @@ Which figures are estimates or samples:
   single cells (hold at SS read 2.75 ps apart in the compact layout). It
   does not compare shift-mode slack, because plain OpenSTA passes no rising
   edge through the kit's clock gate with SE held at 1.
-- The spare cells have not yet been used in a metal-only fix.
 
-The RTL is frozen at commit `36e6766`, the last commit that changed `rtl/`.
-The outlines are stated in the plan's sections Frozen outline and Compact
-outline, and the sign-off configurations and the locked limits hold each
-die to them. After the freeze, an RTL change needs a reason from a report,
-a review or a failing test. The plan's section Integration re-spin gives
-the derivation of the drop aim, the hold aim and the spare cells.
+Weaknesses of the fix:
+
+- No spare buffer drives `prdata[10]`, as the fix's brief asked: the port's
+  existing buffer, fed by a tie cell in 1.2, takes the new read term.
+- After the fix the free NOR2 and AOI22 spares lie up to 76 um from some
+  row positions near the APB registers in the wide outline (NAND2 and OAI22
+  up to 60 um), and up to 56 um in the compact: a second fix there reaches
+  further than 1.2's 30 um.
+- Two of 16 hand-written mutants of the new logic survive; both give the
+  same port behaviour under a legal APB master, by reading the protocol.
+- An own run of the equivalence tool on the fixed final netlist ended
+  undecided; sign-off's `equiv` and `rtl` checks passed.
+
+## Release 1.2
+
+Release 1.2 is commit `843f7ea`: both outlines laid out again from the RTL
+frozen at `36e6766`, with an M9 strap within 3.0 um of every row end, hold
+repaired on the routed wires to above +10 ps at FF, and spare cells (42
+clusters, 672 cells, in the wide outline; 34 and 544 in the compact). From a
+clean clone, `make signoff` and `make signoff-compact` each gave SIGNOFF
+PASS with every own check, and `signoff run --release` on each gave SIGNOFF
+PASS (record [runs/11_release_1_2.rst](runs/11_release_1_2.rst), derivation
+in [runs/10_respin.rst](runs/10_respin.rst)). Its wide layout signed off at
+setup +17.0 ps, hold +11.7 ps at FF and 1.09% and 0.81% of drop; its compact
+at +19.5 ps, +10.5 ps and 1.08% and 0.92%. Release 1.3 keeps its base
+layers, and `make signoff` and `make signoff-compact` still sign off these
+two bases.
 
 ## Release 1.1
 
@@ -143,7 +160,10 @@ PASS (record [runs/05_release.rst](runs/05_release.rst)).
 ## Hand-off views
 
 `make views` writes the views into `build/views/`, and `make views-check`
-times them alone and reads them back. [doc/integration.rst](doc/integration.rst)
+times them alone and reads them back. The views of release 1.3 are those of
+the fixed layout, which `make mfix` writes into `build/mfix/views/` (check
+them with `make views-check LAYOUT_BUILD=build/mfix`); its `chest.lef` is
+byte for byte release 1.2's. [doc/integration.rst](doc/integration.rst)
 gives what each holds and what the SoC needs to place four instances.
 
 | File | Contents |
@@ -189,6 +209,11 @@ SIGNOFF PASS signs the block off.
 | `make signoff` | Synthesis, layout, views, the whole sign-off and the own checks, from a clean checkout |
 | `make signoff-compact` | The same for the compact outline, into `build/compact/` |
 | `OUTLINE=compact` | Any layout, view or own-check target for the compact outline (default `wide`) |
+| `make v2-sources`, `make v2-synth` | The patched copies of interface version 2 and their design file in `build/v2/`, and the patched RTL's netlist |
+| `make base-check` | The base build against release 1.2's checksums |
+| `make mfix` | The register fix in metal only on the base's final database, with its GDS, picture and views, in `build/mfix/` (`build/compact/mfix/`) |
+| `make mask-report` | The nets and shapes that the fix changed on each layer |
+| `make signoff-eco`, `make signoff-compact-eco` | The base, the fix, the whole sign-off of `signoff/chest_eco.toml` or `signoff/chest_compact_eco.toml` and the own checks, from a clean checkout |
 | `make congestion-map`, `make drop-map` | The congestion map of the global route, and the drop map of a sign-off's ir check |
 
 `build/` is a working folder and is never committed. The test command is
