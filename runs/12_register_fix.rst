@@ -256,15 +256,31 @@ Shortened:
    PASS  faults       10 of 10 items passed, 521 s
    SIGNOFF PASS chest_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The ``lock`` check passed its two items; the third item of release 1.2's
-runs, the comparison with the locked copy outside the project, is made when
-that copy is present, as in the release run. The ``bench`` check ran the
+The ``lock`` check found none of the 66 locked files missing or changed, and
+no pending row off the locked list. The ``bench`` check ran the
 ten runs of version 2 under the patched bench. ``faults`` planted ten
 faults, among them ``base_changed``, ``spare_input_floating`` and
 ``spare_flop_reclocked``, and each own check failed on its fault.
 ``--record`` wrote the ``chest_eco`` rows of ``signoff.csv``. The compact
 fix's whole sign-off is in the release run; in an earlier run of this work
 its ``structure``, ``equiv`` and ``rtl`` checks passed.
+
+Further DRC draws (run 30)
+--------------------------
+
+The deck samples the die's windows. Two further draws ran on both fixed
+layouts of run 30 with ``signoff run ... --only drc --seed N`` and an
+output folder of their own:
+
+======== ======================== ========================
+Draw     Wide                     Compact
+======== ======================== ========================
+Seed 2   clean, 135 windows       clean, 111 windows
+Seed 3   clean, 135 windows       clean, 111 windows
+======== ======================== ========================
+
+The release runs' own draws are in the record of release 1.3. The draws
+may overlap.
 
 Own checks (run 30)
 -------------------

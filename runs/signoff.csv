@@ -30,6 +30,21 @@ chest_compact,setup_slack_ns,0.01946
 chest_compact,synth_cells,40039
 chest_compact,timed_endpoints,45242
 chest_compact,wire_length_um,514263
+chest_compact_eco,bench_slot_cycles,21708
+chest_compact_eco,bench_symbol_cycles,15741
+chest_compact_eco,cell_area_um2,8518.29
+chest_compact_eco,core_area_um2,40864.2
+chest_compact_eco,die_area_um2,52595.4
+chest_compact_eco,excepted_endpoints,126
+chest_compact_eco,exceptions,23
+chest_compact_eco,hold_slack_ns,0.010466
+chest_compact_eco,max_delays_ns,15.6276
+chest_compact_eco,period_ns,0.8138
+chest_compact_eco,power_mw,99.5425
+chest_compact_eco,setup_slack_ns,0.019502
+chest_compact_eco,synth_cells,40225
+chest_compact_eco,timed_endpoints,45246
+chest_compact_eco,wire_length_um,514836
 chest_eco,bench_slot_cycles,21708
 chest_eco,bench_symbol_cycles,15741
 chest_eco,cell_area_um2,8675.23

@@ -51,39 +51,39 @@ The record is [runs/12_register_fix.rst](runs/12_register_fix.rst). The wide
 figures below are from the whole sign-off of run 30 (`signoff run
 signoff/chest_eco.toml --record`), which gave **SIGNOFF PASS** (30 passed,
 frozen 7 of 7 and goals 13 of 13 among them), made on the code of commit
-`a9d5462`. The compact figures are the flow's own report of run 30 and
-sign-off's checks that ran on it; its whole sign-off is part of the release
-run.
+`a9d5462`. The compact figures are from the whole sign-off `signoff run
+signoff/chest_compact_eco.toml --record` on the build of a clean clone of
+commit `fb51c50` (run 32, whose code is that of `a9d5462` but for a message
+of the spare report), which gave **SIGNOFF PASS** (30 passed, frozen 7 of 7
+and goals 12 of 12 among them).
 
-| Target | Specification | Wide fix, run 30 (sign-off) | Compact fix, run 30 (flow) | State |
+| Target | Specification | Wide fix, run 30 | Compact fix, run 32 | State |
 |---|---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup +16.6 ps at SS | setup +17.5 ps at SS | met |
-| Hold | at SS and FF, 10 ps uncertainty | +12.2 ps at FF, +32.4 ps at SS | +11.0 ps at FF, +31.4 ps at SS | met |
-| Hold margin for the SoC | at least +10.0 ps at FF in sign-off, ports included | +12.2 ps | +11.0 ps (flow) | met (wide), sign-off pending (compact) |
+| Core clock | 1228.8 MHz (813.8 ps), 25 ps setup uncertainty, 5% OCV | setup +16.6 ps at SS | setup +19.5 ps at SS | met |
+| Hold | at SS and FF, 10 ps uncertainty | +12.2 ps at FF, +32.4 ps at SS | +10.5 ps at FF, +33.7 ps at SS | met |
+| Hold margin for the SoC | at least +10.0 ps at FF in sign-off, ports included | +12.2 ps | +10.5 ps | met |
 | Hold on the new paths | fixed with spares where short | +37.9 ps at FF (flow), no buffer needed | +32.8 ps at FF (flow) | met |
-| Scan shift | 100 MHz on both clocks | least setup +1,022 ps (`pslverr`) | +1,165.6 ps (flow) | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes | every port path met in the flow | met |
-| Port registers | within 30 ps of the mean clock arrival | 7.1 ps at SS, 5.7 ps at FF | pending the release run | met (wide) |
-| Interpolation of one slot | at most 30,720 cycles | 21,708 cycles | the same RTL | met |
-| Covariance of one DMRS symbol | at most 43,868 cycles | 15,741 cycles | the same RTL | met |
-| Cells | none added, none removed | 0 added, 0 removed, 0 moved or resized (frozen check) | 0 (the fix's own check) | met |
-| Base layers, pins, outline, M8, M9, V7, V8 | unchanged from 1.2 | 0 changes in each (frozen check) | pending the release run | met (wide) |
+| Scan shift | 100 MHz on both clocks | least setup +1,022 ps (`pslverr`) | least setup +1,178 ps (`pslverr`) | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes | every port path met in both modes | met |
+| Port registers | within 30 ps of the mean clock arrival | 7.1 ps at SS, 5.7 ps at FF | 12.4 ps at SS, 13.3 ps at FF | met |
+| Interpolation of one slot | at most 30,720 cycles | 21,708 cycles | 21,708 cycles | met |
+| Covariance of one DMRS symbol | at most 43,868 cycles | 15,741 cycles | 15,741 cycles | met |
+| Cells | none added, none removed | 0 added, 0 removed, 0 moved or resized (frozen check) | the same | met |
+| Base layers, pins, outline, M8, M9, V7, V8 | unchanged from 1.2 | 0 changes in each (frozen check) | the same | met |
 | Nets rerouted, masks changed | reported | 48 nets; M1 to M7 and V1 to V6 | 49 nets (one jog of `pwdata[4]` moved); M1 to M7 and V1 to V6 | reported |
-| SLVT share | at most 35% of cells | 10.4% | 9.7% (own check) | met |
-| Layers | signals on M1 to M7, no routing violation | 0 violations, 0 nets above M7 | 0 violations (router) | met |
-| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | pending the release run | met (wide), estimate |
-| Slew, load | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over (flow) | met |
-| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows | pending the release run | met (wide), sampled |
-| LVS | pins and ports on their nets | passed | pending the release run | met (wide) |
-| Verification of version 2 | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same bench and RTL | met |
-| Power | none stated | 99.95 mW on the workload at TT | pending the release run | estimate |
+| SLVT share | at most 35% of cells | 10.4% | 9.7% | met |
+| Layers | signals on M1 to M7, no routing violation | 0 violations, 0 nets above M7 | the same | met |
+| Static drop | at most 3% per rail; aim at most 2.0% | VDD 1.09%, VSS 0.81% | VDD 1.08%, VSS 0.92% | met, estimate |
+| Slew, load | Liberty and SDC limits | 0 pins over, worst slew 0.270 ns of 0.32 ns | 0 pins over, worst 0.240 ns | met |
+| DRC | no class of error beyond a stock block's | 0 judged markers on 135 of 672 windows, and on two more draws | 0 judged markers on 111 of 552 windows, and on two more draws of run 30 | met, sampled |
+| LVS | pins and ports on their nets | passed | passed | met |
+| Verification of version 2 | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | the same | met |
+| Power | none stated | 99.95 mW on the workload at TT | 99.54 mW | estimate |
 
-What is closed: the wide fix, at sign-off and in every own check (the
+What is closed: both fixes, at sign-off and in every own check (the
 floorplan check, base check, mask report, scan flush through all 17 chains,
 four-state check, utilization and SLVT, spare report, slack report and views
-check). The compact fix passed every own check too. What is open until
-the release run: the compact fix's whole sign-off; sign-off's structure,
-equivalence and RTL checks already passed on it. CI runs the version 2
+check). Every 1.2 target is met in both fixed layouts. CI runs the version 2
 bench, mutants and coverage under `chest_eco`, and the bench under
 `chest_compact_eco`. No item is pending at the sign-off tool, so the project
 has no `signoff/pending` list.
