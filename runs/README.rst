@@ -54,6 +54,8 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 30  wide    Register fix in metal only, signed off     GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
 30  compact Register fix in metal only, signed off     GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
 31  wide    Fix routed on M1 to M5, not kept           fix       n/a        n/a        n/a        n/a      n/a   6,254
+32  wide    Release 1.3, from a clean clone           GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
+32  compact Release 1.3, from a clean clone           GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -87,13 +89,21 @@ Records:
   the spares used and left, hold on the new paths, the masks changed, the
   frozen check, the whole sign-offs of both fixed layouts and the runs that
   stopped or were not kept
+- ``13_release_1_3.rst``: release 1.3 (run 32), both fixed layouts from a
+  clean clone, the compact fix's missing sign-off rows found by the first
+  part, and the sign-off and release verdicts
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
 --record`` and the ``chest_compact`` rows from ``signoff run
-signoff/chest_compact.toml --record``. Each later sign-off compares its
+signoff/chest_compact.toml --record``. The ``chest_eco`` rows come from
+``signoff run signoff/chest_eco.toml --record`` on run 30, and the
+``chest_compact_eco`` rows from ``signoff run signoff/chest_compact_eco.toml
+--record`` on the build of run 32's first part. Each later sign-off compares its
 figures with them. ``layout.png`` and ``layout_compact.png`` are the final
 layouts of run 26, drawn by ``flow/image.py``; the release build of run 27
-is equal to them. ``wide/`` holds the wide
+is equal to them, and the fixed layouts of run 30 draw the same pictures
+byte for byte, since the picture shows cells and clock wires and the fix
+moves neither. ``wide/`` holds the wide
 outline's drop maps (run 20 first, run 26 final) and ``compact/`` the
 pictures of the compact outline's records.

@@ -16,6 +16,19 @@ design: the wide die (276.048 x 230.040 um) and a compact die
 
 ## Release 1.3
 
+Release 1.3 is commit `e7c7299`. From a clean clone beside the locked
+limits, `make signoff-eco` (run at `fb51c50`, which differs from `e7c7299` in
+records only) and `make signoff-compact-eco` each gave **SIGNOFF PASS**
+(31 passed, with the record check) with every own check passing and the
+base equal to release 1.2's checksums, and `signoff run --release` on each
+fixed configuration, on the same build, gave **SIGNOFF PASS**. The first
+part of that run found the compact fix's rows missing from
+`runs/signoff.csv`, so its record check failed; the rows were made with
+`--record` on that build and committed as `e7c7299`. `make signoff` and
+`make signoff-compact` still sign off the two bases; they were not run in
+this release run, and the base check stands for them. The record is
+[runs/13_release_1_3.rst](runs/13_release_1_3.rst).
+
 Release 1.3 gives the APB registers interface version 2 on release 1.2's
 base layers, in both outlines, by a change in metal only. Version 2 refuses
 a K write with a 1 above bit 2 in an enabled byte (PSLVERR, K unchanged),
@@ -83,7 +96,10 @@ and goals 12 of 12 among them).
 What is closed: both fixes, at sign-off and in every own check (the
 floorplan check, base check, mask report, scan flush through all 17 chains,
 four-state check, utilization and SLVT, spare report, slack report and views
-check). Every 1.2 target is met in both fixed layouts. CI runs the version 2
+check). Every 1.2 target is met in both fixed layouts. CI on a clean clone
+with an empty HOME passed its 17 steps in 25 min 55 s at `fb51c50`, while
+the release run shared the machine, which is over the aim of about 20
+minutes; CI alone was not timed with the version 2 steps. CI runs the version 2
 bench, mutants and coverage under `chest_eco`, and the bench under
 `chest_compact_eco`. No item is pending at the sign-off tool, so the project
 has no `signoff/pending` list.
