@@ -58,15 +58,23 @@ if {[llength $clock_gates]} {
 # Read the functional constraints, which source the port budget helper
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SDC_FILE)
 
+# A build of its own may add settings here, from the script that SYNTH_HOOK
+# names; the builds of releases 1.2 and 1.3 name none
+set synth_options {}
+if {[info exists ::env(SYNTH_HOOK)] && $::env(SYNTH_HOOK) ne ""} {
+    puts "synth: adding the settings of $::env(SYNTH_HOOK)"
+    source $::env(SYNTH_HOOK)
+}
+
 # Synthesize at high effort, which met the clock where the default effort missed it by a few ps
 puts "synth: synthesizing $top"
 if {$units} {
-    synthesize -effort high
+    synthesize -effort high {*}$synth_options
     write_netlist -flat -paths $out_dir/${top}_units.v
     puts "synth: wrote $out_dir/${top}_units.v"
     exit 0
 }
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high {*}$synth_options -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist $out_dir/$top.v
@@ -75,4 +83,7 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 write_register_record -flat $out_dir/registers.tsv
+if {[llength [info procs synth_hook_after]]} {
+    synth_hook_after $out_dir
+}
 puts "synth: wrote $out_dir/$top.v"

@@ -15,7 +15,9 @@ SYNTH_HELPER_DIR ?= /opt/signoff
 synth_env = TOP=$(TOP) SYNTH_THREADS=$(SYNTH_THREADS) LANES=$(LANES) \
             SYNTH_LIBS="$(LIB_SS)" SYNTH_MACRO_LIBS="$(MACRO_LIB)" \
             SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)" \
-            RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_HELPER_DIR=$(SYNTH_HELPER_DIR)
+            RTL_FILES="$(RTL_FILES)" SDC_FILE=$(SDC_FILE) SDC_HELPER_DIR=$(SYNTH_HELPER_DIR) \
+            SYNTH_HOOK=$(SYNTH_HOOK) SYNTH_GATE_MIN_BITS=$(SYNTH_GATE_MIN_BITS) \
+            SYNTH_GATE_MAX_BITS=$(SYNTH_GATE_MAX_BITS) SYNTH_GATE_EXCEPT="$(SYNTH_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT)
 
 define synth_recipe
 	@mkdir -p $(SYNTH_DIR)/units
@@ -37,7 +39,8 @@ EQUIV_BUDGET ?= 3600
 
 define equivalence_recipe
 	@python3 tools/eqcheck/prepare.py --synth $(SYNTH) --top $(TOP) --netlist $(EQ_NETLIST) \
-	    --run-dir $(EQ_DIR) --stages $(SYNTH_DIR)/stages --rtl $(RTL_FILES) --lib $(LIB_SS) $(MACRO_LIB) \
+	    --run-dir $(EQ_DIR) --stages $(SYNTH_DIR)/stages $(if $(EQ_HINTS),--hints $(EQ_HINTS)) \
+	    --rtl $(RTL_FILES) --lib $(LIB_SS) $(MACRO_LIB) \
 	    --clock $(CLOCKS) --scan-outputs $(SCAN_OUTPUTS) --scan-enable $(SCAN_ENABLE) --lanes "$(LANES)" \
 	    --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET)
 	@echo "eqcheck: proving $(EQ_NETLIST) against the RTL, log in $(EQ_DIR)/eqcheck.out"

@@ -15,6 +15,7 @@ CELL = re.compile(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", re.MULTILINE)
 SCAN_CELL = re.compile(r"^SDF")
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 WEAK_FINDINGS = ("x", "undriven", "full_case", "parallel_case")
+NEEDED_KEY = re.compile(r"^#\s*the job needs\s+(\w+):\s*(\S.*?)\s*$")
 
 
 def say(text):
@@ -43,6 +44,30 @@ def strip_ports(text, ports):
     return text
 
 
+def read_hints(hints):
+    # Take the keys that the hints ask of the job, and refuse any other note
+    index = hints / "hints.lec"
+    if not index.is_file():
+        fail(f"no hints.lec in {hints}")
+    needed = {}
+    for line in index.read_text().splitlines():
+        if not line.startswith("#") or line.startswith("# generated-by:"):
+            continue
+        match = NEEDED_KEY.match(line)
+        if not match:
+            fail(f"{index} holds a note that the job cannot follow: {line}")
+        needed[match.group(1)] = match.group(2)
+    return needed
+
+
+def set_key(job, key, value):
+    # Replace the key's line of the job, or add one
+    line = re.compile(rf"^{re.escape(key)}:.*$", re.MULTILINE)
+    if line.search(job):
+        return line.sub(lambda match: f"{key}: {value}", job, count=1)
+    return job + f"{key}: {value}\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--synth", required=True, help="command that writes the reference")
@@ -50,6 +75,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--run-dir", required=True)
     parser.add_argument("--stages", required=True)
+    parser.add_argument("--hints", help="folder of write_hints, which holds the stages too")
     parser.add_argument("--rtl", nargs="+", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--clock", nargs="+", required=True)
@@ -66,6 +92,10 @@ def main():
         fail(f"no netlist at {netlist}")
     if not stages.is_dir():
         fail(f"no synthesis stages at {stages}")
+    hints = Path(args.hints) if args.hints else None
+    if hints and not hints.is_dir():
+        fail(f"no equivalence hints at {hints}")
+    needed = read_hints(hints) if hints else {}
 
     # Start from an empty folder, resolved past any link
     run_dir = Path(args.run_dir).resolve()
@@ -111,7 +141,15 @@ def main():
         text = strip_ports(text, args.scan_outputs)
         say(f"removed {', '.join(args.scan_outputs)} from the netlist copy")
     (inputs / f"{args.top}.v").write_text(text)
-    shutil.copytree(stages, inputs / "stages")
+
+    # Guide the search by the hints where synthesis wrote them, else by the stages
+    if hints:
+        shutil.copytree(hints, inputs / "hints")
+        guide = "in/hints"
+        say(f"hints from {hints}")
+    else:
+        shutil.copytree(stages, inputs / "stages")
+        guide = "in/stages"
 
     # Unpack the Liberty files next to the job
     liberty = []
@@ -137,9 +175,13 @@ def main():
         liberty=", ".join(liberty),
         golden_x=golden_x,
         clocks=", ".join(f"'{clock}'" for clock in args.clock),
+        hints=f"'{guide}'",
         threads=args.threads,
         budget=args.budget,
     ) + extra
+    for key, value in needed.items():
+        job = set_key(job, key, value)
+        say(f"the hints need {key}: {value}")
     (run_dir / "job.yaml").write_text(job)
     say(f"wrote {run_dir / 'job.yaml'}")
 
