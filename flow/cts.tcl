@@ -33,7 +33,8 @@ puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off $cts_clock_port
 
 # Build the register trees with clock wires priced on the trunk layer
 set_wire_rc -clock -layer $cts_wire_layer
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none
+run_hook cts_start
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none {*}$cts_options
 report_cts -out_file [file join $out_dir cts.rpt]
 puts "cts: tree built after [expr {[clock seconds] - $stage_start}] s"
 
@@ -120,6 +121,7 @@ repair_timing -hold -hold_margin $repair_hold_margin
 puts "cts: hold repaired after [expr {[clock seconds] - $stage_start}] s"
 repair_timing -setup -setup_margin $repair_setup_margin
 puts "cts: setup repaired again after [expr {[clock seconds] - $stage_start}] s"
+run_hook cts_repaired
 
 # Legalize the tree and the repairs
 detailed_placement

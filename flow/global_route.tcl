@@ -35,6 +35,7 @@ repair_timing -setup -setup_margin $repair_setup_margin
 hold_scan_enable 0
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 hold_scan_enable 1
+run_hook global_route_repair
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -130,6 +130,7 @@ set cts_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_wire_layer M5
 set cts_max_skew 15
+set cts_options {}
 # Double the trunks' spacing only, because the width table of M5 to M7 has no
 # wire of twice the least width and the router tapers such wires back to it
 set cts_trunk_rule {width *1 spacing *2}

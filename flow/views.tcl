@@ -5,6 +5,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir outlines $::env(LAYOUT_OUTLINE).tcl]
+# A build of its own may add settings and steps from the file that
+# LAYOUT_EXTRA_SETUP names; the builds of releases 1.2 and 1.3 name none
+if {[info exists ::env(LAYOUT_EXTRA_SETUP)] && $::env(LAYOUT_EXTRA_SETUP) ne ""} {
+    source $::env(LAYOUT_EXTRA_SETUP)
+}
 set_thread_count $thread_count
 set corner $::env(VIEW_CORNER)
 if {[info exists ::env(VIEWS_DIR)] && $::env(VIEWS_DIR) ne ""} {

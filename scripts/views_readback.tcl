@@ -2,6 +2,9 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 source [file join [file dirname [file normalize [info script]]] .. flow outlines $::env(LAYOUT_OUTLINE).tcl]
+if {[info exists ::env(LAYOUT_EXTRA_SETUP)] && $::env(LAYOUT_EXTRA_SETUP) ne ""} {
+    source $::env(LAYOUT_EXTRA_SETUP)
+}
 set views_dir $::env(VIEWS_DIR)
 set work_dir [file join $views_dir ${design}_views_check]
 set west_input s_anchor_tvalid
