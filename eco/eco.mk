@@ -38,6 +38,26 @@ BASE_BUILD = $(if $(filter wide,$(OUTLINE)),build,build/$(OUTLINE))
 base-check:
 	python3 scripts/base_check.py --sums $(BASE_SUMS) --build build --outline $(OUTLINE)
 
+# Hold a build to releases 1.2 and 1.3: both outlines' base files against
+# release 1.2's sums, and the version 2 netlist and both outlines' fixed final
+# DEF, netlist and SPEF against release 1.3's (eco/release_checksums.txt, made
+# by scripts/release_reference.sh). It only reads files and builds nothing: a
+# missing file fails it. RELEASE_BUILD names another build folder to check.
+RELEASE_SUMS = eco/release_checksums.txt
+RELEASE_BUILD = build
+
+release-check:
+	python3 scripts/base_check.py --sums $(BASE_SUMS) --release $(RELEASE_SUMS) --build $(RELEASE_BUILD)
+
+# Build what the release check reads, one step after the other
+release-build:
+	$(MAKE) synth
+	$(MAKE) OUTLINE=wide finish
+	$(MAKE) OUTLINE=compact finish
+	$(MAKE) v2-synth
+	$(MAKE) OUTLINE=wide mfix
+	$(MAKE) OUTLINE=compact mfix
+
 # Map the fix onto the base layout's spares and route it
 MFIX_BUILD = $(BASE_BUILD)/mfix
 MFIX_MAP = $(MFIX_BUILD)/map
@@ -59,7 +79,7 @@ $(MFIX_BUILD)/final/$(LAYOUT_DESIGN).odb: $(BASE_BUILD)/final/$(LAYOUT_DESIGN).o
 	LAYOUT_BUILD=$(MFIX_BUILD) MFIX_BASE=$(BASE_BUILD) MFIX_CONNECT=$(MFIX_MAP)/connect.tcl \
 	    $(call run_stage,flow/mfix.tcl,$(MFIX_BUILD)/final/mfix.log)
 
-.PHONY: base-check mfix
+.PHONY: base-check release-check release-build mfix
 
 # Report the wiring that the fix changed, by layer
 MASK_LAYERS = M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Base layout checksums
+# Release checksums
 
 import argparse
 import hashlib
@@ -11,17 +11,38 @@ OUTLINE_FILES = {
     "compact": ["synth/chest.v", "compact/final/chest.def", "compact/final/chest.v", "compact/final/chest.spef"],
 }
 
+# Release 1.2's base files of both outlines, and release 1.3's files
+BASE_FILES = OUTLINE_FILES["wide"] + [name for name in OUTLINE_FILES["compact"] if name not in OUTLINE_FILES["wide"]]
+RELEASE_FILES = ["v2/synth/chest.v", "mfix/final/chest.def", "mfix/final/chest.v", "mfix/final/chest.spef",
+                 "compact/mfix/final/chest.def", "compact/mfix/final/chest.v", "compact/mfix/final/chest.spef"]
+HEX = set("0123456789abcdef")
 
-def read_sums(path):
+
+def parse_sums(path, strict=False):
+    """Return the sums of a checksum file and the errors of its lines. Strict
+    parsing also refuses a sum that is not lower-case hex and a name given twice."""
     sums = {}
+    errors = []
     for number, line in enumerate(open(path), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         fields = line.split()
         if len(fields) != 2 or len(fields[0]) != 64:
-            raise ValueError("%s line %d is not a checksum line: %s" % (path, number, line))
-        sums[fields[1]] = fields[0]
+            errors.append("%s line %d is not a checksum line: %s" % (path, number, line))
+        elif strict and not set(fields[0]) <= HEX:
+            errors.append("%s line %d has no hex checksum: %s" % (path, number, line))
+        elif strict and fields[1] in sums:
+            errors.append("%s line %d gives %s a second time" % (path, number, fields[1]))
+        else:
+            sums[fields[1]] = fields[0]
+    return sums, errors
+
+
+def read_sums(path):
+    sums, errors = parse_sums(path)
+    if errors:
+        raise ValueError(errors[0])
     return sums
 
 
@@ -33,12 +54,63 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def release_check(base_sums, release_sums, build):
+    """Check release 1.2's base files and release 1.3's files in the build,
+    with one line for each file; return the exit status."""
+    problems = {"unparsed or unreadable sums": [], "missing": [], "no sum": [], "differs": []}
+    groups = []
+    for release, sums_path, names in (("1.2", base_sums, BASE_FILES), ("1.3", release_sums, RELEASE_FILES)):
+        try:
+            sums, errors = parse_sums(sums_path, strict=True)
+        except OSError as error:
+            sums, errors = {}, ["%s cannot be read: %s" % (sums_path, error.strerror or error)]
+        for error in errors:
+            print("release_check: %s %s" % (release, error))
+            problems["unparsed or unreadable sums"].append(sums_path)
+        groups.append((release, sums_path, names, sums))
+
+    for release, sums_path, names, sums in groups:
+        for name in names:
+            path = os.path.join(build, name)
+            found = sha256(path) if os.path.isfile(path) else None
+            states = []
+            if found is None:
+                states.append("MISSING")
+                problems["missing"].append(name)
+            if name not in sums:
+                states.append("NO SUM in %s" % sums_path)
+                problems["no sum"].append(name)
+            if found is not None and name in sums:
+                if found == sums[name]:
+                    states.append("equal")
+                else:
+                    states.append("DIFFERS")
+                    problems["differs"].append(name)
+            print("release_check: %s %-30s %-16s  %s" % (release, name, found[:16] if found else "-", ", ".join(states)))
+
+    failed = ["%s: %s" % (kind, ", ".join(dict.fromkeys(names))) for kind, names in problems.items() if names]
+    if failed:
+        print("release_check: FAIL, %s: %s" % (build, "; ".join(failed)))
+        return 1
+    print("release_check: PASS, %s holds release 1.2's %d base files and release 1.3's %d fixed files and version 2 netlist"
+          % (build, len(BASE_FILES), len(RELEASE_FILES)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare a base build with the release's checksums")
     parser.add_argument("--sums", required=True)
     parser.add_argument("--build", default="build")
-    parser.add_argument("--outline", choices=sorted(OUTLINE_FILES), required=True)
+    parser.add_argument("--outline", choices=sorted(OUTLINE_FILES))
+    parser.add_argument("--release", metavar="RELEASE_SUMS",
+                        help="check both outlines' bases against --sums and release 1.3's files against RELEASE_SUMS")
     args = parser.parse_args()
+    if args.release:
+        if args.outline:
+            parser.error("--release checks both outlines: give no --outline")
+        return release_check(args.sums, args.release, args.build)
+    if not args.outline:
+        parser.error("the following arguments are required: --outline")
     try:
         sums = read_sums(args.sums)
     except (OSError, ValueError) as error:
