@@ -8,6 +8,8 @@ include flow/kit.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include lp/lp.mk
+include lp/arrival.mk
 
 # RTL in the order of design.json
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
@@ -34,6 +36,10 @@ help:
 	@echo "make ci             run the checks of every landing"
 	@echo "make signoff        rebuild to GDS and the hand-off views, then run the whole sign-off and the own checks"
 	@echo "make signoff-compact the same for the compact outline, from the same synthesis"
+	@echo "make signoff-lp     build releases 1.2 and 1.3 and the low-power spin, then sign off the spin with the own checks"
+	@echo "make lp             synthesize the low-power spin with inferred clock gates and lay it out in build/lp"
+	@echo "make release-check  compare the build with releases 1.2's and 1.3's checksums"
+	@echo "make arrival-check  compare the mean clock arrival with release 1.3's compact layout (OUTLINE=compact LAYOUT_BUILD=build/lp)"
 	@echo "OUTLINE=compact     builds the compact outline's layout in build/compact (default: wide, in build)"
 	@echo "Layout stages come from flow/flow.mk."
 

@@ -49,9 +49,11 @@ RELEASE_BUILD = build
 release-check:
 	python3 scripts/base_check.py --sums $(BASE_SUMS) --release $(RELEASE_SUMS) --build $(RELEASE_BUILD)
 
-# Build what the release check reads, one step after the other
+# Build what the release check reads, one step after the other. Synthesis
+# runs only when its netlist is missing, so that a build beside it keeps its
+# base layouts.
 release-build:
-	$(MAKE) synth
+	[ -f $(SYNTH_DIR)/$(TOP).v ] || $(MAKE) synth
 	$(MAKE) OUTLINE=wide finish
 	$(MAKE) OUTLINE=compact finish
 	$(MAKE) v2-synth

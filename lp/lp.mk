@@ -1,0 +1,72 @@
+# Low-power spin of the compact outline (release 2.0)
+#
+# Interface version 2 as release 1.3's patches make it, synthesized with
+# clock gates inferred, and laid out anew in the compact outline's die, pins,
+# macro places and power grid. Its build is build/lp; the builds of releases
+# 1.2 and 1.3 read none of its settings.
+
+LP_DIR = build/lp
+LP_SYNTH_DIR = $(LP_DIR)/synth
+LP_SYNTH = $(LP_SYNTH_DIR)/$(TOP).v
+
+include lp/synth.mk
+
+lp-synth: $(LP_SYNTH)
+
+$(LP_SYNTH): $(RTL_FILES) eco/rtl.patch tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(V2_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(V2_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LP_SYNTH_DIR) \
+	    SYNTH_HOOK=tools/synth_lp.tcl SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LP_GATE_MAX_BITS) \
+	    SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(LP_POWER_WEIGHT)
+
+.PHONY: lp-synth
+
+# Drive the inferred gates' test enables from the scan enable, as the
+# instantiated gates' are. Synthesis ties them low.
+LP_NETLIST = $(LP_SYNTH_DIR)/$(TOP)_gated.v
+
+$(LP_NETLIST): $(LP_SYNTH) scripts/gate_test_enable.py
+	python3 scripts/gate_test_enable.py --netlist $(LP_SYNTH) --out $@
+
+# Layout in the compact outline's die, with the spin's own settings and steps
+LP_LAYOUT = OUTLINE=compact LAYOUT_BUILD=$(LP_DIR) LAYOUT_NETLIST=$(LP_NETLIST) LAYOUT_EXTRA_SETUP=lp/layout.tcl
+export LAYOUT_EXTRA_SETUP
+
+$(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/layout.tcl lp/clock_gates.tcl lp/clock_balance.tcl
+$(LP_DIR)/route/$(LAYOUT_DESIGN)_global.odb: lp/power_recovery.tcl
+
+lp-place: $(LP_NETLIST)
+	$(MAKE) $(LP_LAYOUT) place
+
+lp: $(LP_NETLIST)
+	$(MAKE) $(LP_LAYOUT) finish views
+
+# Prove the placed netlist equal to version 2's RTL, guided by the hints of
+# the inferred gates. The layout drives their test enables from scan_en, which
+# the job holds at 0, as synthesis ties them.
+lp-equiv-placed:
+	$(MAKE) equiv-placed PLACED_NETLIST=$(LP_DIR)/place/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) \
+	    RTL_FILES="$(addprefix $(V2_DIR)/,$(RTL_FILES))" EQ_HINTS=$(LP_SYNTH_DIR)/hints EQ_DIR=build/equiv/lp_placed
+
+# Whole sign-off of the spin. The compact base's final DEF holds the frozen
+# pins, outline and grid, and the release check reads releases 1.2's and
+# 1.3's files, which build beside the spin.
+LP_OWN_CHECKS = check-floorplan scan-flush xcheck util-vt spare-report slack-report views-check arrival-check release-check
+
+signoff-lp:
+	@echo "signoff: releases 1.2 and 1.3 beside the low-power spin, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) v2-sources
+	$(MAKE) OUTLINE=compact finish
+	mkdir -p $(LP_DIR)
+	$(MAKE) lp > $(LP_DIR)/lp.log 2>&1 & spin=$$!; \
+	$(MAKE) release-build > $(LP_DIR)/release_build.log 2>&1 & releases=$$!; \
+	status=0; \
+	wait $$spin || { echo "signoff: the spin's build failed, see $(LP_DIR)/lp.log"; status=1; }; \
+	wait $$releases || { echo "signoff: the build of releases 1.2 and 1.3 failed, see $(LP_DIR)/release_build.log"; status=1; }; \
+	exit $$status
+	status=0; \
+	signoff run signoff/chest_lp.toml || status=1; \
+	$(MAKE) $(LP_LAYOUT) -k $(LP_OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: lp-place lp lp-equiv-placed signoff-lp
