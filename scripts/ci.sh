@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+ci_start=$SECONDS
 
 step() {
     local name=$1
@@ -26,42 +27,42 @@ step() {
 step model python3 model/test_model.py
 step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst build/ci/cases tests/cases"
 
-# Run the bench, the mutants and coverage under sign-off
-step function signoff run signoff/chest.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_function
+# Run the bench of version 1
+# The mutants and coverage of versions 1 and 2 moved to the whole sign-offs
+# (make signoff, make signoff-eco and make signoff-lp), because their inputs
+# are locked and they took about 6 minutes here.
+step function signoff run signoff/chest.toml --only lock,design,bench --out build/signoff/ci_function
 
-# Patch the copies of interface version 2 and run its bench, mutants and
-# coverage under both fixed layouts' configurations, which share the design file
+# Patch the copies of interface version 2 and run its bench under both fixed
+# layouts' configurations, which share the design file
 step v2-sources make v2-sources
 step v2-model python3 build/v2/model/test_model.py
-step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_v2_function
+step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench --out build/signoff/ci_v2_function
 step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,design,bench --out build/signoff/ci_v2_compact_function
 
-# Run the flow through placement
-step synthesis make synth
-step placement make place
+# Take the spin through placement
+# The base outlines' synthesis, placement, equivalence, early, floorplan and
+# spare steps moved to make signoff and make signoff-compact, whose sign-off
+# holds the final layout to the constraints, taps and RTL. They took 18
+# minutes, which with the spin's 9 would take CI well past about 20 minutes.
+step lp-synthesis make lp-synth
+step lp-placement make lp-place
 
-# Prove the placed netlist equal to the RTL
-step equivalence make equiv-placed
+# Prove the spin's placed netlist equal to version 2's RTL
+step lp-equivalence make lp-equiv-placed
 
-# Hold the placed design to the constraints and taps
-step early signoff run signoff/chest.toml --early build/place/chest.def --out build/signoff/ci_early
+# Hold the spin's placed design to its constraints, taps, floorplan and spares
+step lp-early signoff run signoff/chest_lp.toml --early build/lp/place/chest.def --out build/signoff/ci_lp_early
+step lp-floorplan make check-floorplan OUTLINE=compact LAYOUT_BUILD=build/lp
+step lp-spares make spare-report OUTLINE=compact LAYOUT_BUILD=build/lp
 
-# Hold the placed design to the floorplan and scan targets
-step floorplan make check-floorplan
-
-# Report the spare cells and their reach on the placed design
-step spares make spare-report
-
-# Take the compact outline through placement from the same synthesis, and
-# hold it to its constraints, taps and floorplan targets
-step compact-placement make place OUTLINE=compact
-step compact-early signoff run signoff/chest_compact.toml --early build/compact/place/chest.def --out build/signoff/ci_compact_early
-step compact-floorplan make check-floorplan OUTLINE=compact
-step compact-spares make spare-report OUTLINE=compact
+# Run the bench under the spin's configuration
+step lp-function signoff run signoff/chest_lp.toml --only lock,design,bench --out build/signoff/ci_lp_function
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed: ${failures[*]}"
 fi
+echo "ci: $((SECONDS - ci_start)) s in all"
 echo "${passed} passed, ${failed} failed"
 [ "${failed}" -eq 0 ]

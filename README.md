@@ -99,10 +99,12 @@ four-state check, utilization and SLVT, spare report, slack report and views
 check). Every 1.2 target is met in both fixed layouts. CI on a clean clone
 with an empty HOME passed its 17 steps in 25 min 55 s at `fb51c50`, while
 the release run shared the machine, which is over the aim of about 20
-minutes; CI alone was not timed with the version 2 steps. CI runs the version 2
-bench, mutants and coverage under `chest_eco`, and the bench under
-`chest_compact_eco`. No item is pending at the sign-off tool, so the project
-has no `signoff/pending` list.
+minutes; CI alone was not timed with the version 2 steps. At that commit CI
+ran the version 2 bench, mutants and coverage under `chest_eco`, and the bench
+under `chest_compact_eco`. CI now runs the benches of versions 1 and 2 and
+takes the low-power spin through placement, while the mutants, the coverage
+and the base outlines' placement run in the whole sign-offs. No item is
+pending at the sign-off tool, so the project has no `signoff/pending` list.
 
 Which figures are estimates or samples, in both releases' layouts:
 
