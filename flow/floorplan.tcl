@@ -140,6 +140,7 @@ source $::env(KIT_TRACKS)
 
 source [file join $flow_dir macros.tcl]
 source [file join $flow_dir pins.tcl]
+run_hook floorplan_pins
 
 # Insert taps and cut the rows around the macros
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
