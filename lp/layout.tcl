@@ -3,9 +3,14 @@
 # Steps of the spin's own at named points of the stages
 set lp_dir [file dirname [file normalize [info script]]]
 set layout_hooks [dict create \
+    floorplan_pins [file join $lp_dir frozen_pins.tcl] \
     cts_start [file join $lp_dir clock_gates.tcl] \
     cts_repaired [file join $lp_dir clock_balance.tcl] \
     global_route_repair [file join $lp_dir power_recovery.tcl]]
+
+# Pins
+# Release 1.3's compact pins, listed by scripts/pin_list.py from its final DEF
+set lp_pins_file [file join $lp_dir compact_pins.txt]
 
 # Clock gates
 # Split banks of more than 64 registers, and give every gate the ICGx3 cell.

@@ -31,7 +31,8 @@ $(LP_NETLIST): $(LP_SYNTH) scripts/gate_test_enable.py
 LP_LAYOUT = OUTLINE=compact LAYOUT_BUILD=$(LP_DIR) LAYOUT_NETLIST=$(LP_NETLIST) LAYOUT_EXTRA_SETUP=lp/layout.tcl
 export LAYOUT_EXTRA_SETUP
 
-$(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/layout.tcl lp/clock_gates.tcl lp/clock_balance.tcl
+$(LP_DIR)/floorplan/$(LAYOUT_DESIGN).odb: lp/layout.tcl lp/frozen_pins.tcl lp/compact_pins.txt
+$(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/clock_gates.tcl lp/clock_balance.tcl
 $(LP_DIR)/route/$(LAYOUT_DESIGN)_global.odb: lp/power_recovery.tcl
 
 lp-place: $(LP_NETLIST)

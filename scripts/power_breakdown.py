@@ -370,9 +370,11 @@ def run(args):
             group[name] = SCAN_BUFFERS
         elif TIE.match(master):
             group[name] = TIES
-        elif is_register(master):
+        elif is_register(master) and not CLOCK_GATE.match(master):
             group[name] = TOP_REGISTERS
         else:
+            # Inferred clock gates have no unit in their names, so they go
+            # with the registers behind them
             pending.append(name)
     say("%d instances by name or by clock net, %d logic cells to walk" % (len(group), len(pending)))
     for count, name in enumerate(pending, 1):

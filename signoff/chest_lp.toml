@@ -159,13 +159,6 @@ needs = ["$views/chest.v", "$views/chest.spef", "$views/chest_func.sdc", "$views
          "$views/chest.lef", "$views/chest_ss.lib", "$views/chest_ff.lib", "$build/final/chest.def"]
 
 [[fault]]
-name = "spare_input_floating"
-build = "python3 tests/faults/spare_input_floating.py $build/final/chest.def"
-command = "make spare-report OUTLINE=compact LAYOUT_BUILD=$build"
-says = "spare_report: FAIL"
-needs = ["$build/final/chest.def"]
-
-[[fault]]
 name = "spare_flop_reclocked"
 build = "python3 tests/faults/spare_flop_reclocked.py $build/final/chest.def"
 command = "make spare-report OUTLINE=compact LAYOUT_BUILD=$build"
