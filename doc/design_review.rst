@@ -330,3 +330,72 @@ review's. The runs are in ``runs/12_register_fix.rst``.
        The refusal uses the write phase and ``hit_k``.
      - Run 30: the mapping tables and the spare reports of both fixed
        layouts (four clusters each)
+
+Review of the low-power spin
+----------------------------
+
+The plan's section Low-power spin of the compact outline (release 2.0) was
+reviewed against the requirements, the plan and the landed project, without
+running a flow. Findings 25 to 29 below are that review's. The runs are in
+``runs/14_low_power_spin.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25. The port budgets count from the mean clock arrival at the
+       registers, to which the SoC balances its tree (293.5 ps at SS in the
+       compact layout). Added gates lengthen gated branches and fewer
+       buffers shorten others, and nothing bounded the arrival. About 6 ps
+       later at FF would take the detector TREADY inputs under the +10 ps
+       kept for the SoC; earlier would eat their setup at SS.
+     - serious
+     - The tree is balanced at its root to the figure that puts the arrival
+       after routing on release 1.3's (``lp/clock_balance.tcl``), and
+       ``make arrival-check`` extracts the final DEF as sign-off does and
+       fails beyond 5 ps at SS, TT or FF, or with a port register more than
+       30 ps off the mean.
+     - Run 38: ``make arrival-check`` (+1.2, -1.0, -2.3 ps); the fault
+       ``arrival_shifted``; the clock table of the integration notes
+   * - 26. The spin's configuration had only the power goal, so a spin at
+       +9 ps of hold at FF and 2.5% of drop would pass sign-off's own bars,
+       and the metal-only targets of 1.3 read as no cell added.
+     - serious
+     - ``signoff/chest_lp.toml`` carries goals of ``power_mw`` at most 90.0,
+       ``hold_slack_ns`` at least 0.010 and ``ir_drop_pct`` at most 2.0,
+       and no metal-only goal.
+     - Run 38: the goals and ``ir`` items of the whole sign-off (power open
+       in ``tb/pending``)
+   * - 27. The plan counted ten instantiated gates. There are 53 over 5,344
+       registers, so inferred gating reaches at most the other registers
+       with an enable, less those that load in every cycle.
+     - minor
+     - The count is corrected, and the levers are ordered from the measured
+       breakdown and the count of registers by kind.
+     - The plan's tables of power by unit and registers by kind (release
+       1.3's release run); runs 33 to 35 and 38 by part
+   * - 28. Only release 1.2's base had checksums, and the spin changes the
+       synthesis script that rebuilds the version 2 netlist, so a change
+       reaching release 1.3's files would go unseen.
+     - minor
+     - ``eco/release_checksums.txt`` holds the sums of the version 2 netlist
+       and both fixed layouts, from a build of a clean clone of ``e7c7299``.
+       ``make release-check`` compares both releases, and the spin's
+       settings sit in files and variables that the 1.2 and 1.3 builds do
+       not read.
+     - ``make release-check`` on the reference build, on release 1.3's
+       release build and on this tree's rebuild; the fault
+       ``release_changed``; the release run of 2.0
+   * - 29. Power recovery "after hold is fixed" could run after the last
+       hold repair on the routed database, where smaller cells speed their
+       drivers' neighbours and nothing restores hold.
+     - minor
+     - Power recovery runs among the repairs on the global routes, before
+       detailed routing, and the ECO stage's hold repair to 11 ps stays the
+       last change.
+     - The stage order of ``lp/layout.tcl``; run 38's hold at FF in
+       sign-off

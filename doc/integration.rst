@@ -571,3 +571,121 @@ cov_out      219.81, 60.08    clk    3:224, 3:166      clknet_leaf_143_clk, clkn
 ============ ================ ====== ================= =====================================
 
 The clusters ``g01`` to ``g16`` fill the rest of the compact core.
+
+Low-power compact block (release 2.0)
+-------------------------------------
+
+Release 2.0 is a new layout of the compact block with interface version 2
+and clock gates inferred in synthesis. It goes in place of release 1.3's
+compact block: the die, the pins, the macro places, the power grid and the
+abstract are release 1.3's, and the function is version 2's. Everything in
+the Compact outline section holds for it except the figures below, which
+come from the spin's whole sign-off and own checks (run 38,
+``runs/14_low_power_spin.rst``). ``make lp`` writes its views, under the same
+file names, into ``build/lp/views/``, and ``make views-check OUTLINE=compact
+LAYOUT_BUILD=build/lp`` checks them.
+
+Abstract
+~~~~~~~~
+
+``chest.lef`` of release 2.0 is byte for byte the LEF of release 1.3's
+compact block, so a floorplan of the SoC built on 1.3 holds. The spin lays
+every signal pin from release 1.3's list, and sign-off's frozen check found
+the pins, the outline and the layers M8, M9, V7 and V8 unchanged from the
+compact base. The Liberty models, the netlist, the SPEF and the GDS are new.
+
+Clocks
+~~~~~~
+
+The mean arrival of ``clk`` at the registers stays within 5 ps of release
+1.3's compact figures, so the SoC's tree needs no change. The project's
+arrival check measured it on the final layout, extracted as sign-off does:
+
+====== ======= ============== ================ ========================
+Clock  Corner  Mean arrival   Against 1.3      Port registers off mean
+====== ======= ============== ================ ========================
+clk    SS      294.7 ps       +1.2 ps          11.4 ps at most
+clk    TT      219.6 ps       -1.0 ps          14.2 ps at most
+clk    FF      177.5 ps       -2.3 ps          16.4 ps at most
+pclk   SS      76.7 ps        -0.9 ps          1.5 ps at most
+pclk   TT      55.7 ps        -0.8 ps          1.5 ps at most
+pclk   FF      44.1 ps        -0.8 ps          1.6 ps at most
+====== ======= ============== ================ ========================
+
+About 2,240 registers sit behind 47 inferred clock gates, besides the 5,344
+behind the 53 instantiated ones. Every gate's test enable is ``scan_en``,
+so every register shifts in scan mode. The spare flops hang on ungated
+leaves of their clock, so a later fix's register gets a running clock.
+
+Port hold slack
+~~~~~~~~~~~~~~~
+
+The port delays are those of the compact outline. The least slack of each
+port group, from ``make slack-report OUTLINE=compact LAYOUT_BUILD=build/lp``
+on the final layout's extracted wires:
+
+=============================== ================== ================
+Ports                           Hold slack at FF   Setup slack at SS
+=============================== ================== ================
+Detector TREADY inputs          +18.4 ps           +25.4 ps
+Detector outputs                +21.6 ps           +67.8 ps
+Anchor inputs                   +28.0 ps           +61.4 ps
+Residual inputs                 +23.0 ps           +66.1 ps
+Estimator TREADY outputs        +64.2 ps           +171.5 ps
+APB inputs                      +15.3 ps           +1,280.5 ps
+APB outputs                     +28.6 ps           +1,280.5 ps
+Scan inputs                     +13.6 ps           +551.7 ps
+Scan outputs                    +48.6 ps           +188.6 ps
+=============================== ================== ================
+
+Power
+~~~~~
+
+Sign-off's power on the workload, at each corner:
+
+====== ========== ========== ===================================
+Corner Power      SRAMs      Standard cells
+====== ========== ========== ===================================
+TT     98.89 mW   69.48 mW   29.41 mW
+SS     95.22 mW   69.48 mW 25.74 mW
+FF     108.09 mW   69.48 mW 38.61 mW
+====== ========== ========== ===================================
+
+The SRAMs' figure includes the 35.0 mW that the specification states for
+them, which is the same at every corner. At TT the block draws 0.65 mW less
+than release 1.3's compact block (99.54 mW), not the 90.0 mW that the spin
+aimed at. The drop at the workload's power, every M9 pin shape held at the
+ideal supply:
+
+====== ============== =============== ==============================
+Rail   Block's drop   Of the 3% limit Left for the SoC's grid
+====== ============== =============== ==============================
+VDD    7.58 mV    1.08%    1.92% (13.4 mV)
+VSS    5.69 mV    0.81%    2.19% (15.3 mV)
+====== ============== =============== ==============================
+
+Scan
+~~~~
+
+The spin's chains are stitched anew by location: 16 chains of 611 or 612
+flops on ``clk`` and chain 16 of 47 on ``pclk``, 9,835 flops with the 62
+spare flops, so 612 cycles load or unload every chain. The project's scan
+flush shifted a pattern through all 17 chains of the final netlist.
+
+Spare cells
+~~~~~~~~~~~
+
+The spin has 31 clusters of the kinds of release 1.2, 496 cells (0.91% of
+the standard cells), none used. Every row position lies within 29.2 um of a
+cell of each kind, in a straight line. The 60 ``clk`` spare flops sit on
+ungated ``clk`` leaves and the two ``pclk`` flops in the ``apb`` cluster,
+1.1 um from the median of the ``pclk`` registers. The cluster table is
+``build/lp/checks/spares.tsv`` from ``make spare-report OUTLINE=compact
+LAYOUT_BUILD=build/lp``.
+
+Views of release 2.0
+~~~~~~~~~~~~~~~~~~~~
+
+The views are the same files as release 1.3's, each written with one corner
+loaded. ``make views-check OUTLINE=compact LAYOUT_BUILD=build/lp`` timed the
+handed-over files alone and read them back, and passed.

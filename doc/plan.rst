@@ -622,3 +622,192 @@ Its ``[frozen]`` table starts from the base's final DEF, keeps the base
 layers, pins and outline, and holds the layers M8, M9, V7 and V8. Its own
 goals are no cell added and none removed. Every target of 1.2 stays, with
 the hold at FF of at least +10.0 ps and the drop of at most 2.0% per rail.
+
+Low-power spin of the compact outline (release 2.0)
+---------------------------------------------------
+
+Release 2.0 is the next spin of the compact block, ``chest_lp``. It takes
+interface version 2 exactly as release 1.3's patches make it, synthesizes
+it with clock gates inferred, and lays it out anew in the compact
+outline's die, with the same pins, macro places and power grid, so that its
+abstract is release 1.3's and the SoC can take it in place of the compact
+block. The spin's settings sit in ``lp/`` and ``tools/synth_lp.tcl``, which
+the builds of releases 1.2 and 1.3 do not read, and ``make release-check``
+holds those builds to their reference checksums.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's compact layout draws 99.54 mW on the workload at TT, from its
+release run's sign-off. ``scripts/power_breakdown.py`` sums sign-off's
+instance table by unit. It assigns each logic cell without a unit in its
+name to the unit of the registers that its output reaches first, and finds
+the clock tree by tracing back from every clock pin. The sums agree with
+sign-off's figures to 0.01%.
+
+====================== ========
+Figure                 mW
+====================== ========
+``power_mw``           99.54
+internal               50.83
+switching              12.30
+leakage                1.41
+clock                  5.19
+sequential             11.94
+combinational          12.94
+macro                  69.48
+====================== ========
+
+=========================== ====== ===== ======== ========
+Unit                        Cells  Flops Flops mW Total mW
+=========================== ====== ===== ======== ========
+anchor store                2,330  300   0.47     0.55
+interpolator                15,430 3,570 3.58     6.53
+residual buffer             2,028  245   0.39     0.61
+covariance lanes and engine 16,140 2,139 5.10     13.54
+smoother                    13,672 2,635 0.83     1.57
+APB registers and control   389    107   0.10     0.11
+output streams              3,636  780   1.38     1.73
+clock tree                  627    0     0        5.14
+spares                      621    68    0.10     0.11
+port buffers and logic      1,114  2     0.00     0.18
+SRAMs, timing models        10     0     0        34.48
+SRAMs, stated figures       0      0     0        35.00
+=========================== ====== ===== ======== ========
+
+The SRAMs take 69.48 mW, not 35 mW. Each draws 3.3 mW in its timing model,
+almost all of it on its clock pin, which toggles in every cycle, and the
+specification's limits add the stated 4.0 or 1.5 mW on top. The standard
+cells therefore draw 30.07 mW, and a spin at 90.0 mW has to cut them by
+9.5 mW, or 32%, with the SRAMs unchanged. The hold buffers draw 1.11 mW
+(10,717 cells) and the repair buffers 2.46 mW (3,307 cells).
+
+The functional registers fall into three kinds. Synthesis of version 2
+with a gate on every enable, and none kept out, counts them:
+
+================================= ========= ==================================
+Kind                              Registers Units
+================================= ========= ==================================
+behind an instantiated gate       5,344     smoother 2,336, interpolator 2,048,
+                                            covariance lanes 768, engine 192
+enable with a feedback            2,643     interpolator 1,456, output streams
+multiplexer                                 776, residual buffer 216, smoother
+                                            138, engine 45, control 12
+loads in every cycle              1,786     engine and lanes 1,134, anchor
+                                            store 300, smoother 161, others 191
+================================= ========= ==================================
+
+The spin gates 2,243 of the second kind and keeps 400 out, as listed
+below. On the workload only 384 of the 2,243 draw under 0.3 uW, so most of
+the registers with an enable load in most cycles, and the inferred gates can
+stop at most about 0.5 mW of flop clock power, against the 9.5 mW that the
+target needs.
+
+The levers were ordered from these tables: the clock tree first, which is
+5.1 mW and grows with gating, then the inferred gates sized so that they do
+not cost more than they save, then power recovery on paths with slack.
+
+Clock gates
+~~~~~~~~~~~
+
+Synthesis infers gates on ``ICGx1_ASAP7_75t_L`` for every set of registers
+that share an enable, 8 to 64 bits a gate. The layout gives every gate the
+``ICGx3_ASAP7_75t_L`` cell, and splits a bank of more than 64 registers into
+halves by place, each with a copy of its gate beside it
+(``lp/clock_gates.tcl``). The test enable of every inferred gate is driven
+from ``scan_en``, as for the instantiated gates (``scripts/gate_test_enable.py``
+moves it from the tie-low net that synthesis gives it).
+
+An inferred gate draws 2.9 uW on the workload in run 35, its clock pin and
+its output's net included, and a flop's clock pin about 1.2 uW when it is
+clocked. A bank that idles for a share *f* of the cycles saves
+1.2 *f* uW per register, so it pays for its gate from 2.9 / (1.2 *f*)
+registers. At *f* = 1/3 that is 7.3 registers, so the least bank is 8. The
+largest is 64, because the tree builder then needs no deep tree behind a
+gate. With no upper bound synthesis split every set into banks of at most
+7 bits, which gave 329 gates and 329 buffers behind them.
+
+These registers are kept out of inference:
+
+================================================ ===================================================
+Registers                                        Reason
+================================================ ===================================================
+``u_matrix_out.out_*``, ``u_cov.u_cov_out.out_*`` The output stage's load enable comes from TREADY
+                                                 at 530 ps into the 813.8 ps period, too late for a
+                                                 gate's enable, which must settle before the gate's
+                                                 clock edge.
+``u_ctrl.next_k*``, ``u_ctrl.next_rb_count*``,   The ``qualified`` crossing names these registers,
+``u_apb.cfg_k_reg*``, ``u_apb.cfg_rb_count_reg*`` and sign-off's crossing check finds the crossing by
+                                                 their structure.
+``*u_sync_*``, ``*u_release*``, ``u_reset_*``    Synchronizers and reset synchronizers keep their
+                                                 plain two-flop structure.
+================================================ ===================================================
+
+Synthesis found no other enable that its gating check at SS would fail
+(SEQ-011 reports none with a late or untimed enable).
+
+Clock tree
+~~~~~~~~~~
+
+The gated tree is built with buffers from BUFx4f to BUFx16f, sized by the
+tree builder to their loads, in place of BUFx12f and BUFx16f alone. The
+mean clock arrival at the registers must stay within 5 ps of release 1.3's
+(293.5 ps at SS, 220.6 ps at TT and 179.8 ps at FF), because the SoC's tree
+is balanced to it. The tree builder balances the whole tree to its deepest
+branch, and that branch moves with the gate cells and bank sizes:
+
+==================================================== ===================== ========
+Gates                                                Arrival after the tree Buffers
+==================================================== ===================== ========
+329 inferred on ICGx1, 53 instantiated, no split      329.9 ps              792
+the same, large banks split and gates sized           325.1 ps
+the same, every gate ICGx3                            309.3 ps
+47 inferred, split, ICGx3, buffers from BUFx4f        303.3 ps              585
+==================================================== ===================== ========
+
+The arrivals are at SS on the placement's wire estimates, against 316.4 ps
+for release 1.3's tree at the same stage. A tree that comes out early is
+delayed at its root to the aim by ``lp/clock_balance.tcl``, which adds the
+delay cell that comes nearest the aim and then sizes the root cell. Release
+1.3's own clock tree stage read 316.4 ps and its sign-off 293.5 ps. The
+gated trees came out 22.6 to 24.3 ps under their stage figure at SS after
+routing, and 13.1 to 14.3 ps at FF. The aim of 318.4 ps centres SS and FF of
+the gated layout on release 1.3's figures.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After the repairs on the global routes, ``repair_timing -recover_power 100``
+gives the slack above the 15 ps setup margin to smaller cells and LVT in
+place of SLVT. It runs before detailed routing, so the ECO stage's hold
+repair to 11 ps on the routed database stays the last change.
+
+Savings left for a later spin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These need the RTL, which the spin keeps as version 2:
+
+===================================================== ============ ===============================================
+Change                                                Gain at TT   Basis
+===================================================== ============ ===============================================
+Gate each SRAM's clock with its chip enable, in the   about 29 mW  3.3 mW on each clock pin in every cycle, while
+SRAM wrappers                                                      the chip enable is high 1.4% (anchor), 2.0%
+                                                                   (smoother) and 57% (residual) of the workload
+Give the covariance lanes' pipeline registers the     about 1 mW   1,134 registers load in every cycle, and the
+valid of their stage as an enable                                  lanes idle between symbols
+Hold the anchor store's write data register when no   about 0.3 mW 300 registers load in every cycle
+write is pending
+===================================================== ============ ===============================================
+
+The first of these alone would take the block to about 70 mW.
+
+Result
+~~~~~~
+
+The spin as released (run 38) draws 98.89 mW at TT, 0.65 mW under release
+1.3's compact block: the flops 10.89 mW, the gates 0.25 mW, the clock tree
+5.06 mW, other logic 13.21 mW and the SRAMs 69.48 mW. The aim of 90.0 mW is
+missed, because the SRAMs' power is fixed without a change of the RTL, and
+stands open with that figure. Every other target of release 1.3's compact
+block holds, and the mean clock arrival came out within 2.3 ps of release
+1.3's at SS, TT and FF.

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow, in order. Outline is the wide die of
-release 1.0 or the compact one. Runs of the wide outline start from a clean
+release 1.0, the compact one, or the low-power spin (spin) in the compact die. Runs of the wide outline start from a clean
 synthesis; runs of the compact outline start from release 1.0's synthesized
-netlist, unchanged. Timing is at SS for setup and FF for hold, with 5% OCV
+netlist, unchanged; runs of the spin start from its own synthesis of
+interface version 2. Timing is at SS for setup and FF for hold, with 5% OCV
 and the specification's uncertainty, from the flow's own report of the last
 stage reached (ideal clocks at placement, the tree and the routes' estimates
 at global route, the tree and extracted wires at GDS). Overflow is of the
@@ -56,6 +57,12 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 31  wide    Fix routed on M1 to M5, not kept           fix       n/a        n/a        n/a        n/a      n/a   6,254
 32  wide    Release 1.3, from a clean clone           GDS       +17.1 ps   0          +11.8 ps   0        0     6,254
 32  compact Release 1.3, from a clean clone           GDS       +17.5 ps   0          +11.0 ps   0        0     6,254
+33  spin    329 inferred gates, stock tree buffers    GDS       +11.9 ps   0          +11.9 ps   0        0     6,064
+34  spin    Gates ICGx3, large banks split            GDS       +6.6 ps    0          +11.0 ps   0        0     6,064
+35  spin    47 gates of 8 to 64 bits, BUFx4f tree     GDS       +25.2 ps   0          +12.6 ps   1        0     6,063
+36  spin    Balance to 316.4 ps, stopped              CTS       n/a        n/a        n/a        n/a      n/a   6,063
+37  spin    Balance to 318.4 ps, pins moved           GDS       +24.1 ps   0          +11.4 ps   0        0     6,063
+38  spin    Pins from release 1.3, signed off         GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -93,17 +100,26 @@ Records:
   clean clone, the compact fix's missing sign-off rows found by the first
   part, and the sign-off and release verdicts
 
+- ``14_low_power_spin.rst``: the low-power spin (runs 33 to 38): the
+  inferred gates, the gate cells and the tree's arrival, the smaller tree
+  buffers, the clock balance, the pins found moved by the frozen check,
+  the power by part before and after each lever, and the misses
+
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
 --record`` and the ``chest_compact`` rows from ``signoff run
 signoff/chest_compact.toml --record``. The ``chest_eco`` rows come from
 ``signoff run signoff/chest_eco.toml --record`` on run 30, and the
 ``chest_compact_eco`` rows from ``signoff run signoff/chest_compact_eco.toml
---record`` on the build of run 32's first part. Each later sign-off compares its
+--record`` on the build of run 32's first part, and the ``chest_lp`` rows from
+``signoff run signoff/chest_lp.toml --record`` on run 38. Each later sign-off compares its
 figures with them. ``layout.png`` and ``layout_compact.png`` are the final
 layouts of run 26, drawn by ``flow/image.py``; the release build of run 27
 is equal to them, and the fixed layouts of run 30 draw the same pictures
 byte for byte, since the picture shows cells and clock wires and the fix
 moves neither. ``wide/`` holds the wide
 outline's drop maps (run 20 first, run 26 final) and ``compact/`` the
-pictures of the compact outline's records.
+pictures of the compact outline's records. ``layout_lp.png`` is the low-power
+spin's final layout of run 38, and ``lp/`` holds its congestion map
+(``make congestion-map``) and its drop maps (``make drop-map`` on the whole
+sign-off's ir check), each map with a bar from no drop to 3% of the supply.

@@ -4,7 +4,8 @@
 # Reads NET.voltage.csv of each rail (one row per cell supply pin: instance,
 # terminal, layer, x and y in um, voltage), bins the drop into square tiles,
 # prints the worst pins and tiles, and draws the worst drop of each tile as a
-# PNG, white for none and red at the scale's top. Writes only its own files.
+# PNG, white for none and red at the scale's top, over a legend bar with the
+# drop in % of the supply at its ticks. Writes only its own files.
 
 import argparse
 import csv
@@ -46,6 +47,60 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
         handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
         handle.write(chunk(b"IEND", b""))
+
+
+# Digits, point, percent sign and the letters of the rails' names, 3 x 5 pixels
+GLYPHS = {
+    "0": ["111", "101", "101", "101", "111"], "1": ["010", "110", "010", "010", "111"],
+    "2": ["111", "001", "111", "100", "111"], "3": ["111", "001", "111", "001", "111"],
+    "4": ["101", "101", "111", "001", "001"], "5": ["111", "100", "111", "001", "111"],
+    "6": ["111", "100", "111", "101", "111"], "7": ["111", "001", "010", "010", "010"],
+    "8": ["111", "101", "111", "101", "111"], "9": ["111", "101", "111", "001", "111"],
+    ".": ["000", "000", "000", "000", "010"], "%": ["101", "001", "010", "100", "101"],
+    "V": ["101", "101", "101", "101", "010"], "D": ["110", "101", "101", "101", "110"],
+    "S": ["111", "100", "111", "001", "111"], " ": ["000", "000", "000", "000", "000"],
+}
+
+
+def draw_text(canvas, text, left, top, size):
+    # Write text in black onto the canvas of RGB rows
+    for index, char in enumerate(text):
+        for line, bits in enumerate(GLYPHS[char]):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    for dy in range(size):
+                        for dx in range(size):
+                            canvas[top + line * size + dy][left + (index * 4 + column) * size + dx] = (0, 0, 0)
+
+
+def legend(width, scale, net):
+    # Return rows below the map: a bar from white to red with the drop at its ticks, and the rail's name
+    size = 2
+    bar_left, bar_right = 10, max(10 + 120, width - 90)
+    height = 5 * size * 2 + 30
+    canvas = [[(255, 255, 255)] * width for _ in range(height)]
+    for column in range(bar_left, bar_right):
+        share = (column - bar_left) / float(bar_right - bar_left - 1)
+        level = int(255 * (1.0 - share))
+        for line in range(6, 18):
+            canvas[line][column] = (255, level, level)
+    for line in (5, 18):
+        for column in range(bar_left - 1, bar_right + 1):
+            canvas[line][column] = (0, 0, 0)
+    for line in range(5, 19):
+        canvas[line][bar_left - 1] = canvas[line][bar_right] = (0, 0, 0)
+    steps = int(round(scale / 0.5))
+    for step in range(steps + 1):
+        value = 0.5 * step
+        column = bar_left + int(round((bar_right - bar_left - 1) * value / scale))
+        for line in range(18, 22):
+            canvas[line][column] = (0, 0, 0)
+        if step % 2 == 0:
+            label = "%.0f%%" % value
+            left = min(max(0, column - len(label) * 2 * size // 2), width - len(label) * 4 * size)
+            draw_text(canvas, label, left, 24, size)
+    draw_text(canvas, net, min(bar_right + 12, width - len(net) * 4 * size), 8, size)
+    return canvas
 
 
 def main():
@@ -98,7 +153,8 @@ def main():
                 level = int(255 * (1.0 - share))
                 row.extend([(255, level, level)] * zoom)
             pixels.extend([row] * zoom)
-        write_png(os.path.join(args.out, net + "_drop.png"), pixels, columns * zoom, lines * zoom)
+        pixels.extend(legend(columns * zoom, args.scale, net))
+        write_png(os.path.join(args.out, net + "_drop.png"), pixels, columns * zoom, len(pixels))
 
     with open(os.path.join(args.out, "drop_summary.txt"), "w") as handle:
         handle.write("\n".join(summary) + "\n")
