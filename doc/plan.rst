@@ -727,6 +727,23 @@ largest is 64, because the tree builder then needs no deep tree behind a
 gate. With no upper bound synthesis split every set into banks of at most
 7 bits, which gave 329 gates and 329 buffers behind them.
 
+Synthesis inferred 47 gates over 2,243 registers:
+
+=========================== ========= =====
+Unit                        Registers Gates
+=========================== ========= =====
+interpolator                1,456     23
+output streams (skid)       388       8
+residual buffer             216       6
+smoother                    138       8
+covariance engine           45        2
+=========================== ========= =====
+
+The spin's netlist has 38,635 cells against 40,225 in release 1.3's
+version 2 netlist, because the gates replace the registers' feedback
+multiplexers. After layout it has 54,438 placed cells against 56,011 in
+release 1.3's compact layout (run 38 and release 1.3's release run).
+
 These registers are kept out of inference:
 
 ================================================ ===================================================

@@ -179,6 +179,14 @@ The aim of 90.0 mW needs the standard cells at 20.5 mW, 32% under release
 SRAMs' clocks, which needs the RTL, would save about 29 mW (the plan's
 section Savings left for a later spin).
 
+Further DRC draws (run 38)
+--------------------------
+
+The deck samples the die's windows. Two further draws ran on run 38 with
+``signoff run signoff/chest_lp.toml --only drc --seed N`` and an output
+folder of their own, and both passed: seed 2 and seed 3 each found no
+judged marker on 111 of the die's 552 windows. The draws may overlap.
+
 What failed or was not checked
 ------------------------------
 

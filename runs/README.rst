@@ -62,7 +62,8 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 35  spin    47 gates of 8 to 64 bits, BUFx4f tree     GDS       +25.2 ps   0          +12.6 ps   1        0     6,063
 36  spin    Balance to 316.4 ps, stopped              CTS       n/a        n/a        n/a        n/a      n/a   6,063
 37  spin    Balance to 318.4 ps, pins moved           GDS       +24.1 ps   0          +11.4 ps   0        0     6,063
-38  spin    Pins from release 1.3, signed off         GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
+38  spin    Pins from release 1.3, sign-off open      GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
+39  spin    Release 2.0, from a clean clone           GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -104,6 +105,10 @@ Records:
   inferred gates, the gate cells and the tree's arrival, the smaller tree
   buffers, the clock balance, the pins found moved by the frozen check,
   the power by part before and after each lever, and the misses
+
+- ``15_release_2_0.rst``: release 2.0 (run 39), the spin from a clean
+  clone, equal to run 38, its sign-off and release verdicts, and the check
+  of releases 1.2 and 1.3 on the same clone
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml

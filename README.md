@@ -30,10 +30,20 @@ Low-power spin of the compact outline (release 2.0) in
 [doc/plan.rst](doc/plan.rst) gives the breakdown and the rules, and
 [runs/14_low_power_spin.rst](runs/14_low_power_spin.rst) the runs.
 
+Release 2.0 is commit `a40a4b1`, and it is **not signed off**. From a clean
+clone beside the locked limits, `make signoff-lp` gave **SIGNOFF OPEN** (30
+checks passed, the power goal open in `tb/pending`) with every own check
+passing, `signoff run signoff/chest_lp.toml --release` on the same build
+gave **SIGNOFF FAIL**, because the release bars allow no open item and the
+power goal is one, and `make release-check` on the same clone passed, so
+releases 1.2 and 1.3 are unchanged. The four earlier sign-off targets were
+not run again; the release check stands for them. The record is
+[runs/15_release_2_0.rst](runs/15_release_2_0.rst).
+
 The figures below are from run 38, the whole sign-off `signoff run
 signoff/chest_lp.toml --record` and the own checks on the code of commit
-`4418e5f`. Sign-off gave **SIGNOFF OPEN**: 29 checks passed and the power
-goal stands open in `tb/pending`.
+`4418e5f`; the release build of run 39 at `a40a4b1` gave the same final DEF
+byte for byte and the same figures.
 
 | Target | Aim | Run 38 | State |
 |---|---|---|---|
@@ -49,7 +59,7 @@ goal stands open in `tb/pending`.
 | Cells | at most 98,000 | 54,438 placed | met |
 | Layers | signals on M1 to M7, no routing violation | 0 violations | met |
 | Static drop | at most 2.0% per rail (the specification's 3%) | VDD 1.08%, VSS 0.81% | met, estimate |
-| DRC | no class of error beyond a stock block's, and two more draws | 0 judged markers on 111 of 552 windows; seeds 2 and 3 in the release record | met, sampled |
+| DRC | no class of error beyond a stock block's, and two more draws | 0 judged markers on 111 of 552 windows; seeds 2 and 3 clean, 111 windows each | met, sampled |
 | Pins, outline, M8, M9, V7, V8 | release 1.3's compact block | unchanged (frozen check); LEF equal byte for byte | met |
 | Spares | release 1.2's plan | 31 clusters, 496 cells (0.91%), every row position within 29.2 um of each kind, 60 `clk` flops on ungated leaves and 2 `pclk` flops | met |
 | Releases 1.2 and 1.3 | unchanged | `make release-check` passed on this tree's rebuild | met |
