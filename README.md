@@ -87,8 +87,8 @@ Weaknesses of the spin:
   it, and the check must be run after any change of the spin's layout.
 - The `pclk` arrival is 0.8 to 0.9 ps earlier than release 1.3's.
 
-CI on a clean clone with an empty HOME passed its 14 steps in 8 min 48 s
-beside layout runs; CI alone was not timed. CI runs the benches of versions
+CI on a clean clone of `c13dc30` with an empty HOME, alone on the machine,
+passed its 14 steps in 7 min 25 s. CI runs the benches of versions
 1 and 2 and takes the spin through synthesis, placement, equivalence,
 early, floorplan, spare and bench checks. The mutants and coverage of
 versions 1 and 2, and the base outlines' placement steps, run in the whole
