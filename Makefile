@@ -10,6 +10,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include lp/lp.mk
 include lp/arrival.mk
+include tests/formal/formal.mk
 
 # RTL in the order of design.json
 RTL_FILES = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.v))
