@@ -3,6 +3,8 @@
 ARRIVAL_DIR = $(CHECK_DIR)/clock_arrival
 ARRIVAL_CORNERS = SS TT FF
 ARRIVAL_REFERENCE = lp/clock_arrival_reference.txt
+ARRIVAL_MACRO_REFERENCE = lp/macro_clock_reference.txt
+ARRIVAL_MACRO_TOLERANCE ?= 5.0
 ARRIVAL_TOLERANCE ?= 5.0
 ARRIVAL_PORT_LIMIT ?= 30.0
 ARRIVAL_TIMEOUT ?= 1200
@@ -22,7 +24,7 @@ EXTRACT_RUN = openroad -no_init -no_splash -exit
 # A session that fails loses its table, so that the comparison fails too.
 arrival-check:
 	@mkdir -p $(ARRIVAL_DIR)
-	@rm -f $(ARRIVAL_DIR)/clock_arrival_*.tsv $(ARRIVAL_SPEF)
+	@rm -f $(ARRIVAL_DIR)/clock_arrival_*.tsv $(ARRIVAL_DIR)/clock_macro_*.tsv $(ARRIVAL_SPEF)
 	@echo "clock_arrival: extracting $(ARRIVAL_DB), logs in $(ARRIVAL_DIR)"
 	@EXTRACT_DB=$(ARRIVAL_DB) EXTRACT_SPEF=$(ARRIVAL_SPEF) KIT_RC=$(KIT_RC) timeout $(ARRIVAL_TIMEOUT) \
 	    $(EXTRACT_RUN) scripts/extract_parasitics.tcl > $(ARRIVAL_DIR)/extract.log 2>&1 \
@@ -34,12 +36,13 @@ arrival-check:
 	    code=$$?; elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	    grep -e "^clock_arrival:" -e "^Error" $$log; \
 	    if [ $$code -ne 0 ]; then \
-	        rm -f $(ARRIVAL_DIR)/clock_arrival_$$name.tsv; \
+	        rm -f $(ARRIVAL_DIR)/clock_arrival_$$name.tsv $(ARRIVAL_DIR)/clock_macro_$$name.tsv; \
 	        echo "clock_arrival: $$corner session failed with exit $$code, see $$log"; \
 	    fi; \
 	    echo "clock_arrival: $$corner session took $$((elapsed / 1000)).$$((elapsed % 1000 / 100)) s"; \
 	done
 	python3 scripts/clock_arrival.py --tables $(ARRIVAL_DIR) --reference $(ARRIVAL_REFERENCE) \
-	    --database $(ARRIVAL_DB) --spef $(ARRIVAL_SPEF) --tolerance $(ARRIVAL_TOLERANCE) --port-limit $(ARRIVAL_PORT_LIMIT)
+	    --database $(ARRIVAL_DB) --spef $(ARRIVAL_SPEF) --tolerance $(ARRIVAL_TOLERANCE) --port-limit $(ARRIVAL_PORT_LIMIT) \
+	    --macro-reference $(ARRIVAL_MACRO_REFERENCE) --macro-tolerance $(ARRIVAL_MACRO_TOLERANCE)
 
 .PHONY: arrival-check

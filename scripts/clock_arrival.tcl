@@ -113,10 +113,30 @@ foreach clock_name $report_clocks {
         $clock_name [string toupper $corner] $mean [llength $times] $earliest $latest [llength $port_times] $offset]
 }
 
-# Write the table once every clock is measured
+# Measure the rising arrival at each SRAM clock pin
+set macro_rows {}
+foreach master $macro_masters {
+    foreach cell [get_cells -filter "ref_name == $master" *] {
+        set pin [get_pins [get_full_name $cell]/$macro_clock_pin]
+        set time [clock_arrival $pin $corner]
+        lappend macro_rows [format "%s\t%s\t%.3f" [get_full_name $pin] [string toupper $corner] $time]
+        puts [format "clock_arrival: %s at %s, %.2f ps" [get_full_name $pin] [string toupper $corner] $time]
+    }
+}
+if {[llength $macro_rows] == 0} {
+    error "clock_arrival: FAIL, no SRAM clock pin found"
+}
+
+# Write the tables once every clock and SRAM pin is measured
 set table [file join $out_dir clock_arrival_$corner.tsv]
 set handle [open $table w]
 puts $handle "clock\tcorner\tregisters\tmean_ps\tearliest_ps\tlatest_ps\tport_registers\tport_offset_ps"
 puts $handle [join $rows \n]
 close $handle
-puts [format "clock_arrival: table in %s after %.1f s" $table [expr {([clock milliseconds] - $run_start) / 1000.0}]]
+set macro_table [file join $out_dir clock_macro_$corner.tsv]
+set handle [open $macro_table w]
+puts $handle "pin\tcorner\tarrival_ps"
+puts $handle [join $macro_rows \n]
+close $handle
+puts [format "clock_arrival: tables in %s and %s after %.1f s" $table $macro_table \
+    [expr {([clock milliseconds] - $run_start) / 1000.0}]]
