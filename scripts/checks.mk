@@ -56,7 +56,7 @@ spare-report:
 # Report the worst slack of the accumulator loops and the detector ports
 slack-report:
 	@mkdir -p $(CHECK_DIR)/slack_report
-	SLACK_DB=$(SLACK_DB) SLACK_SPEF=$(SLACK_SPEF) $(call run_stage,scripts/slack_report.tcl,$(CHECK_DIR)/slack_report/slack_report.log)
+	SLACK_DB=$(SLACK_DB) SLACK_SPEF=$(SLACK_SPEF) SLACK_MACRO_GATES=$(SLACK_MACRO_GATES) $(call run_stage,scripts/slack_report.tcl,$(CHECK_DIR)/slack_report/slack_report.log)
 
 # Time the hand-off views alone and read them back into the layout tool
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/$(LAYOUT_DESIGN)_views_check

@@ -77,6 +77,33 @@ set groups [list \
     "APB outputs" [list -to $apb_outputs] \
     "scan inputs" [list -from $scan_inputs] \
     "scan outputs" [list -to $scan_outputs]]
+
+# Find the enables of the SRAMs' own clock gates, where the layout has them:
+# the gate that drives each SRAM clock pin. SLACK_MACRO_GATES gives the count
+# that the build expects, and any other count fails.
+set expected_gates [expr {[info exists ::env(SLACK_MACRO_GATES)] && $::env(SLACK_MACRO_GATES) ne "" ? $::env(SLACK_MACRO_GATES) : 0}]
+set gate_enables {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set net [[$inst findITerm $macro_clock_pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm ENA] ne "NULL"} {
+            lappend gate_enables [get_pins [[$iterm getInst] getName]/ENA]
+        }
+    }
+}
+puts "slack_report: [llength $gate_enables] SRAM clock gates, $expected_gates expected"
+if {[llength $gate_enables] != $expected_gates} {
+    error "slack_report: FAIL, [llength $gate_enables] SRAM clock gates found where $expected_gates are expected"
+}
+if {$expected_gates > 0} {
+    lappend groups "SRAM gate enables" [list -to $gate_enables]
+}
 set checks {setup ss max setup ff max hold ss min hold ff min}
 
 # Find the worst slack of each group at each corner
@@ -115,10 +142,22 @@ if {[llength $negatives]} {
     puts "slack_report: negative slack in [join $negatives {, }]"
 }
 
+# An SRAM chip enable is timed to its gate's clock edge, early in the cycle,
+# so none may depend on a port within the cycle: find any path, timed or not,
+# from an input port to a gate enable.
+if {$expected_gates > 0} {
+    set port_paths [find_timing_paths -from [all_inputs -no_clocks] -to $gate_enables -unconstrained \
+        -path_delay max -corner ss -group_path_count [llength $gate_enables] -endpoint_path_count 1]
+    foreach path $port_paths {
+        lappend failures "SRAM gate enable [get_full_name [get_property $path endpoint]] depends on port [get_full_name [get_property $path startpoint]] within the cycle"
+    }
+    puts "slack_report: [llength $port_paths] paths from an input port to an SRAM gate enable"
+}
+
 foreach failure $failures {
     puts "slack_report: $failure"
 }
 if {[llength $failures]} {
-    error "slack_report: FAIL, a group has no timed path"
+    error "slack_report: FAIL, [lindex $failures 0]"
 }
 puts "slack_report: done"
