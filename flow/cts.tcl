@@ -15,26 +15,61 @@ source [file join $flow_dir constraints.tcl]
 set_dont_use $place_dont_use
 
 # Take the SRAM clock pins off the core clock
+# An SRAM clocked through a gate of its own keeps the gate: the gate goes
+# beside the SRAM's clock pin, and the gate's clock pin is taken off the core
+# clock in place of the SRAM's, to be hung after the tree as below.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm $cts_clock_port] getNet]
 set macro_clock_pins {}
+set macro_gates_moved 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     set iterm [$inst findITerm $macro_clock_pin]
+    set hung $iterm
+    set gate ""
     if {[$iterm getNet] ne $clock_net} {
-        error "cts: [$inst getName] is not clocked straight from $cts_clock_port"
+        set gate [macro_clock_gate $iterm $clock_net]
+        if {$gate eq ""} {
+            error "cts: [$inst getName] is clocked neither straight from $cts_clock_port nor by a gate of its own"
+        }
+        set hung [gate_clock_pin $gate $clock_net]
+        place_beside_pin $gate $iterm
+        [$iterm getNet] setSigType CLOCK
+        incr macro_gates_moved
     }
-    $iterm disconnect
-    lappend macro_clock_pins $iterm
+    $hung disconnect
+    lappend macro_clock_pins [list $hung $iterm $gate]
 }
-puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off $cts_clock_port"
+puts "cts: [llength $macro_clock_pins] SRAM clock pins taken off $cts_clock_port, $macro_gates_moved of them through a gate beside the pin"
 
 # Build the register trees with clock wires priced on the trunk layer
 set_wire_rc -clock -layer $cts_wire_layer
 run_hook cts_start
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none {*}$cts_options
+
+# Where the build lists choices of tree settings, build the tree with each in
+# turn until one has its mean register arrival at or below the given latest
+# at SS and at FF. The tree builder's latency on one placement moves by tens
+# of ps between settings with no trend, and the root balance that follows can
+# only add delay. Each build replaces the one before it.
+if {[info exists cts_tree_choices]} {
+    lassign $cts_tree_latest latest_slow latest_fast
+    foreach choice $cts_tree_choices {
+        clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none \
+            {*}$cts_options {*}$choice
+        estimate_parasitics -placement
+        set slow_mean [mean_register_arrival $cts_clock_port ss]
+        set fast_mean [mean_register_arrival $cts_clock_port ff]
+        puts [format "cts: tree with {%s}, mean arrival %.1f ps at ss and %.1f ps at ff against %.1f and %.1f ps at the latest" \
+            $choice $slow_mean $fast_mean $latest_slow $latest_fast]
+        if {$slow_mean <= $latest_slow && $fast_mean <= $latest_fast} {
+            break
+        }
+    }
+} else {
+    clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -apply_ndr none {*}$cts_options
+}
 report_cts -out_file [file join $out_dir cts.rpt]
 puts "cts: tree built after [expr {[clock seconds] - $stage_start}] s"
 
@@ -75,18 +110,18 @@ puts "cts: $trunk_count trunk nets on the rule $cts_trunk_rule"
 set ::clock_tree_built 1
 set hangings {}
 set index 0
-foreach iterm $macro_clock_pins {
+foreach entry $macro_clock_pins {
+    lassign $entry iterm sink gate
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $macro_clock_buffers 0]] macro_clock_buffer_$index]
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend hangings [list $iterm $buffer]
+    lappend hangings [list $iterm $buffer $sink $gate]
     incr index
 }
 estimate_parasitics -placement
-set target [expr {[mean_register_arrival $cts_clock_port ss] - $macro_clock_lead}]
-hang_macro_clocks $hangings $clock_net $target ss
+aim_macro_clocks $hangings $clock_net ss
 global_connect
 
 # Read both modes against the tree
@@ -111,8 +146,7 @@ puts "cts: setup repaired after [expr {[clock seconds] - $stage_start}] s"
 
 # Aim the SRAM clocks again, because setup repair changes the tree a little
 protect_macro_clocks $hangings 0
-set target [expr {[mean_register_arrival $cts_clock_port ss] - $macro_clock_lead}]
-hang_macro_clocks $hangings $clock_net $target ss
+aim_macro_clocks $hangings $clock_net ss
 protect_macro_clocks $hangings 1
 
 # Repair hold, and then setup where the hold cells took it

@@ -2,8 +2,8 @@
 #
 # Extract the routed wires, and where slew, load, setup or hold miss on them,
 # repair those pins, place only the new and resized cells, and route again
-# only the nets whose pins changed or moved. With nothing to repair the
-# database is written unchanged.
+# only the nets whose pins changed or moved. With nothing to repair, and no
+# step of the build's own at eco_repair, the database is written unchanged.
 
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 source [file join $flow_dir clocks.tcl]
@@ -74,7 +74,7 @@ puts [format "eco: before repair, %d pins over limits, setup WNS %.1f ps, hold W
     $before_limits $before_setup $before_hold]
 
 set block [ord::get_db_block]
-if {$before_limits == 0 && $before_setup >= 0.0 && $before_hold >= $eco_hold_aim} {
+if {![has_hook eco_repair] && $before_limits == 0 && $before_setup >= 0.0 && $before_hold >= $eco_hold_aim} {
     puts [format "eco: nothing to repair (hold aimed at %.1f ps), the routed database is written unchanged" $eco_hold_aim]
     write_db [file join $out_dir $design.odb]
     puts "eco: done in [expr {[clock seconds] - $stage_start}] s"
@@ -88,6 +88,7 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+run_hook eco_repair
 hold_scan_enable 0
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 hold_scan_enable 1

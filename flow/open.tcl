@@ -10,6 +10,10 @@ if {[info exists ::env(LAYOUT_EXTRA_SETUP)] && $::env(LAYOUT_EXTRA_SETUP) ne ""}
 }
 
 # Run a build's own steps at a named point of a stage
+proc has_hook {point} {
+    return [expr {[info exists ::layout_hooks] && [dict exists $::layout_hooks $point]}]
+}
+
 proc run_hook {point} {
     if {![info exists ::layout_hooks] || ![dict exists $::layout_hooks $point]} {
         return
