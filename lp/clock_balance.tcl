@@ -1,17 +1,24 @@
 # Clock arrival balance
 
 # Delay the register tree at its root until the mean arrival at the registers
-# comes nearest the stage's aim at SS. The SoC balances its tree to release
-# 1.3's arrival, so the gated tree must come neither earlier nor later.
+# comes nearest the stage's aims at SS and FF, judged on the larger miss of
+# the two. The SoC balances its tree to release 1.3's arrival, so the gated
+# tree must come neither earlier nor later at either corner.
 set balance_block [ord::get_db_block]
 set balance_port_net [[$balance_block findBTerm $cts_clock_port] getNet]
-set balance_aim [dict get $lp_arrival_aims $stage]
+lassign [dict get $lp_arrival_aims $stage] balance_aim balance_aim_fast
 set balance_parasitics -placement
 
 proc balance_arrival {} {
     global balance_parasitics cts_clock_port
     estimate_parasitics {*}$balance_parasitics
-    return [mean_register_arrival $cts_clock_port ss]
+    return [list [mean_register_arrival $cts_clock_port ss] [mean_register_arrival $cts_clock_port ff]]
+}
+
+proc balance_miss {arrivals} {
+    global balance_aim balance_aim_fast
+    lassign $arrivals slow fast
+    return [expr {max(abs($slow - $balance_aim), abs($fast - $balance_aim_fast))}]
 }
 
 # Take a delay cell out again by hand, because remove_buffers with a name
@@ -41,11 +48,12 @@ lassign [$balance_root getLocation] root_x root_y
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set balance_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
-# Add the delay cell that comes nearest the aim, while one comes nearer
+# Add the delay cell that comes nearest the aims, while one comes nearer
 set balance_arrival [balance_arrival]
-puts [format "clock balance: mean arrival %.1f ps at ss in stage %s, aim %.1f ps" $balance_arrival $stage $balance_aim]
+puts [format "clock balance: mean arrival %.1f ps at ss and %.1f ps at ff in stage %s, aims %.1f and %.1f ps" \
+    {*}$balance_arrival $stage $balance_aim $balance_aim_fast]
 set balance_count 0
-while {abs($balance_aim - $balance_arrival) > $lp_arrival_tolerance && $balance_count < $lp_arrival_max_cells} {
+while {[balance_miss $balance_arrival] > $lp_arrival_tolerance && $balance_count < $lp_arrival_max_cells} {
     set best {}
     set best_arrival $balance_arrival
     foreach master $lp_arrival_cells {
@@ -53,7 +61,7 @@ while {abs($balance_aim - $balance_arrival) > $lp_arrival_tolerance && $balance_
             -buffer_name clock_balance_${stage} -net_name clock_balance_${stage} -location $balance_location]
         set arrival [balance_arrival]
         balance_remove $cell
-        if {abs($balance_aim - $arrival) < abs($balance_aim - $best_arrival)} {
+        if {[balance_miss $arrival] < [balance_miss $best_arrival]} {
             set best $master
             set best_arrival $arrival
         }
@@ -65,20 +73,21 @@ while {abs($balance_aim - $balance_arrival) > $lp_arrival_tolerance && $balance_
         -buffer_name clock_balance_${stage} -net_name clock_balance_${stage} -location $balance_location
     set balance_arrival [balance_arrival]
     incr balance_count
-    puts [format "clock balance: %s added, mean arrival %.1f ps at ss" $best $balance_arrival]
+    puts [format "clock balance: %s added, mean arrival %.1f ps at ss and %.1f ps at ff" $best {*}$balance_arrival]
 }
+
 # Size the tree's root cell for the rest, because a delay cell moves the
 # arrival by about 13 ps. A weaker root is slower, so this can only add delay.
 set root_masters {}
 foreach master $lp_arrival_root_cells {
     $balance_root swapMaster [[ord::get_db] findMaster $master]
-    lappend root_masters [list $master [balance_arrival]]
+    set arrival [balance_arrival]
+    lappend root_masters [list $master [balance_miss $arrival]]
+    puts [format "clock balance: root cell %s, mean arrival %.1f ps at ss and %.1f ps at ff" $master {*}$arrival]
 }
-set best [lindex [lsort -real -index 1 [lmap entry $root_masters {
-    list [lindex $entry 0] [expr {abs($balance_aim - [lindex $entry 1])}]
-}]] 0 0]
+set best [lindex [lsort -real -index 1 $root_masters] 0 0]
 $balance_root swapMaster [[ord::get_db] findMaster $best]
 set balance_arrival [balance_arrival]
-puts [format "clock balance: root cell %s %s, mean arrival %.1f ps at ss" [$balance_root getName] $best $balance_arrival]
-puts [format "clock balance: %d delay cells added in stage %s, mean arrival %.1f ps at ss and %.1f ps at ff, aim %.1f ps at ss" \
-    $balance_count $stage $balance_arrival [mean_register_arrival $cts_clock_port ff] $balance_aim]
+puts [format "clock balance: root cell %s %s, mean arrival %.1f ps at ss and %.1f ps at ff" [$balance_root getName] $best {*}$balance_arrival]
+puts [format "clock balance: %d delay cells added in stage %s, mean arrival %.1f ps at ss and %.1f ps at ff, aims %.1f and %.1f ps" \
+    $balance_count $stage {*}$balance_arrival $balance_aim $balance_aim_fast]
