@@ -5,7 +5,10 @@
 # version 2 names those copies.
 
 V2_DIR = build/v2
-V2_PATCHES = $(sort $(wildcard eco/*.patch))
+# The spin's power patch (eco/power.patch) is applied only to the spin's copy
+# in lp/lp.mk, so that the version 2 fixes never read it.
+LP_PATCHES = eco/power.patch
+V2_PATCHES = $(filter-out $(LP_PATCHES),$(sort $(wildcard eco/*.patch)))
 V2_SOURCES = $(wildcard rtl/*.v) tb/chest_tb.sv $(wildcard model/*.py)
 
 v2-sources: $(V2_DIR)/design.json

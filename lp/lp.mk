@@ -11,10 +11,28 @@ LP_SYNTH = $(LP_SYNTH_DIR)/$(TOP).v
 
 include lp/synth.mk
 
+# Sources of the spin (release 2.1): interface version 2 with the power patch
+# on top. The copies of the RTL, bench and model under $(LP_SRC_DIR) take
+# version 2's patches and then $(LP_PATCHES), and the spin's design file names
+# them. The version 2 fixes and the base builds read none of it.
+LP_SRC_DIR = build/v2lp
+
+lp-sources: $(LP_SRC_DIR)/design.json
+
+$(LP_SRC_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(LP_PATCHES) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "lp: patching copies of the RTL, bench and model in $(LP_SRC_DIR)"
+	rm -rf $(LP_SRC_DIR)/rtl $(LP_SRC_DIR)/tb $(LP_SRC_DIR)/model
+	mkdir -p $(LP_SRC_DIR)
+	cp -r rtl tb model $(LP_SRC_DIR)/
+	set -e; for p in $(V2_PATCHES) $(LP_PATCHES); do echo "lp: $$p"; patch -s -p1 -d $(LP_SRC_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(LP_SRC_DIR) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
+
+.PHONY: lp-sources
+
 lp-synth: $(LP_SYNTH)
 
-$(LP_SYNTH): $(RTL_FILES) eco/rtl.patch tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(V2_DIR)/design.json
-	$(MAKE) synth RTL_FILES="$(addprefix $(V2_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LP_SYNTH_DIR) \
+$(LP_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(LP_PATCHES) tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(LP_SRC_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(LP_SRC_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LP_SYNTH_DIR) \
 	    SYNTH_HOOK=tools/synth_lp.tcl SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LP_GATE_MAX_BITS) \
 	    SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(LP_POWER_WEIGHT)
 
@@ -28,12 +46,13 @@ $(LP_NETLIST): $(LP_SYNTH) scripts/gate_test_enable.py
 	python3 scripts/gate_test_enable.py --netlist $(LP_SYNTH) --out $@
 
 # Layout in the compact outline's die, with the spin's own settings and steps
-LP_LAYOUT = OUTLINE=compact LAYOUT_BUILD=$(LP_DIR) LAYOUT_NETLIST=$(LP_NETLIST) LAYOUT_EXTRA_SETUP=lp/layout.tcl
+LP_LAYOUT = OUTLINE=compact LAYOUT_BUILD=$(LP_DIR) LAYOUT_NETLIST=$(LP_NETLIST) LAYOUT_EXTRA_SETUP=lp/layout.tcl SLACK_MACRO_GATES=10
 export LAYOUT_EXTRA_SETUP
 
 $(LP_DIR)/floorplan/$(LAYOUT_DESIGN).odb: lp/layout.tcl lp/frozen_pins.tcl lp/compact_pins.txt
 $(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/clock_gates.tcl lp/clock_balance.tcl
 $(LP_DIR)/route/$(LAYOUT_DESIGN)_global.odb: lp/power_recovery.tcl
+$(LP_DIR)/eco/$(LAYOUT_DESIGN).odb: lp/macro_clock_trim.tcl lp/macro_clock_reference.txt lp/clock_arrival_reference.txt
 
 lp-place: $(LP_NETLIST)
 	$(MAKE) $(LP_LAYOUT) place
@@ -46,17 +65,18 @@ lp: $(LP_NETLIST)
 # the job holds at 0, as synthesis ties them.
 lp-equiv-placed:
 	$(MAKE) equiv-placed PLACED_NETLIST=$(LP_DIR)/place/$(TOP).v SYNTH_DIR=$(LP_SYNTH_DIR) \
-	    RTL_FILES="$(addprefix $(V2_DIR)/,$(RTL_FILES))" EQ_HINTS=$(LP_SYNTH_DIR)/hints EQ_DIR=build/equiv/lp_placed
+	    RTL_FILES="$(addprefix $(LP_SRC_DIR)/,$(RTL_FILES))" EQ_HINTS=$(LP_SYNTH_DIR)/hints EQ_DIR=build/equiv/lp_placed
 
 # Whole sign-off of the spin. The compact base's final DEF holds the frozen
 # pins, outline and grid, and the release check reads releases 1.2's and
 # 1.3's files, which build beside the spin.
-LP_OWN_CHECKS = check-floorplan scan-flush xcheck util-vt spare-report slack-report views-check arrival-check release-check
+LP_OWN_CHECKS = check-floorplan scan-flush xcheck util-vt spare-report slack-report views-check arrival-check busy-proof release-check
 
 signoff-lp:
 	@echo "signoff: releases 1.2 and 1.3 beside the low-power spin, sign-off and the own checks"
 	$(MAKE) synth
 	$(MAKE) v2-sources
+	$(MAKE) lp-sources
 	$(MAKE) OUTLINE=compact finish
 	mkdir -p $(LP_DIR)
 	$(MAKE) lp > $(LP_DIR)/lp.log 2>&1 & spin=$$!; \
@@ -67,7 +87,7 @@ signoff-lp:
 	exit $$status
 	status=0; \
 	signoff run signoff/chest_lp.toml || status=1; \
-	$(MAKE) $(LP_LAYOUT) -k $(LP_OWN_CHECKS) || status=1; \
+	$(MAKE) $(LP_LAYOUT) BUSY_RTL=$(LP_SRC_DIR)/rtl -k $(LP_OWN_CHECKS) || status=1; \
 	exit $$status
 
 .PHONY: lp-place lp lp-equiv-placed signoff-lp

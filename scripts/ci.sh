@@ -40,6 +40,9 @@ step v2-model python3 build/v2/model/test_model.py
 step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench --out build/signoff/ci_v2_function
 step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,design,bench --out build/signoff/ci_v2_compact_function
 
+# Patch the spin's copies: version 2 with the power patch
+step lp-sources make lp-sources
+
 # Take the spin through placement
 # The base outlines' synthesis, placement, equivalence, early, floorplan and
 # spare steps moved to make signoff and make signoff-compact, whose sign-off
@@ -48,7 +51,7 @@ step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,
 step lp-synthesis make lp-synth
 step lp-placement make lp-place
 
-# Prove the spin's placed netlist equal to version 2's RTL
+# Prove the spin's placed netlist equal to its patched RTL
 step lp-equivalence make lp-equiv-placed
 
 # Hold the spin's placed design to its constraints, taps, floorplan and spares
@@ -56,7 +59,10 @@ step lp-early signoff run signoff/chest_lp.toml --early build/lp/place/chest.def
 step lp-floorplan make check-floorplan OUTLINE=compact LAYOUT_BUILD=build/lp
 step lp-spares make spare-report OUTLINE=compact LAYOUT_BUILD=build/lp
 
-# Run the bench under the spin's configuration
+# Prove the engine's one surviving mutant equivalent on the spin's RTL
+step busy-proof make busy-proof BUSY_RTL=build/v2lp/rtl
+
+# Run the version 2 bench on the spin's patched RTL under its configuration
 step lp-function signoff run signoff/chest_lp.toml --only lock,design,bench --out build/signoff/ci_lp_function
 
 echo

@@ -1,11 +1,12 @@
-# Tubesnout-CHEST sign-off configuration: release 2.0, the low-power spin
-# Interface version 2 in the compact outline's die, pins and power grid,
-# synthesized with inferred clock gates and laid out anew. The limits are the
-# compact outline's. The design file names the patched RTL, bench and model,
-# which make writes under build/v2.
+# Tubesnout-CHEST sign-off configuration: release 2.1, the low-power spin
+# Interface version 2 with the power patch (gated SRAM clocks) in the compact
+# outline's die, pins and power grid, synthesized with inferred clock gates
+# and laid out anew. The limits are the compact outline's. The design file
+# names the patched RTL, the version 2 bench and model, which make writes
+# under build/v2lp.
 
 include = "signoff/chest_compact.limits.toml"
-design = "build/v2/design.json"
+design = "build/v2lp/design.json"
 patience = 2
 
 # Build folder of the spin, its hand-off views, and the compact base layout
@@ -139,7 +140,7 @@ needs = ["$build/final/chest.def"]
 [[fault]]
 name = "no_database"
 build = "rm $build/final/chest.odb"
-command = "make slack-report OUTLINE=compact LAYOUT_BUILD=$build"
+command = "make slack-report OUTLINE=compact LAYOUT_BUILD=$build SLACK_MACRO_GATES=10"
 says = "slack_report: FAIL, no database"
 needs = ["$build/final/chest.odb", "$build/final/chest.spef"]
 
@@ -180,6 +181,27 @@ says = "clock_arrival: FAIL"
 needs = ["$build/final/chest.def"]
 
 [[fault]]
+name = "gate_enable_port"
+build = "python3 tests/faults/gate_enable_port.py $build/final/chest.def $build/final/chest_enable_port.def"
+command = "make slack-report OUTLINE=compact LAYOUT_BUILD=$build SLACK_MACRO_GATES=10 SLACK_DB=$build/final/chest_enable_port.def"
+says = "slack_report: FAIL, SRAM gate enable"
+needs = ["$build/final/chest.def", "$build/final/chest.spef"]
+
+[[fault]]
+name = "macro_clock_shifted"
+build = "python3 tests/faults/macro_clock_shifted.py lp/macro_clock_reference.txt"
+command = "make arrival-check OUTLINE=compact LAYOUT_BUILD=$build"
+says = "clock_arrival: FAIL"
+needs = ["$build/final/chest.def"]
+
+[[fault]]
+name = "busy_term_broken"
+build = "python3 tests/faults/busy_term_broken.py build/v2lp/rtl build/formal/broken_rtl"
+command = "make busy-proof BUSY_RTL=build/formal/broken_rtl"
+says = "busy_proof: FAIL"
+needs = ["build/v2lp/rtl/cov_engine.v"]
+
+[[fault]]
 name = "release_changed"
 build = "python3 tests/faults/release_changed.py eco/release_checksums.txt"
 command = "make release-check"
@@ -199,7 +221,7 @@ reason = "the spin goes in place of release 1.3's compact block, so it keeps tha
 # Spin goals: power on the workload, the SoC's hold margin at FF and the block's drop
 [[goal]]
 figure = "power_mw"
-max = 90.0
+max = 75.0
 
 [[goal]]
 figure = "hold_slack_ns"
