@@ -182,8 +182,8 @@ needs = ["$build/final/chest.def"]
 
 [[fault]]
 name = "gate_enable_port"
-build = "python3 tests/faults/gate_enable_port.py $build/final/chest.def $build/final/chest_enable_port.def"
-command = "make slack-report OUTLINE=compact LAYOUT_BUILD=$build SLACK_MACRO_GATES=10 SLACK_DB=$build/final/chest_enable_port.def"
+build = "python3 tests/faults/gate_enable_port.py $build/final/chest.def $build/final/chest.def"
+command = "make slack-report OUTLINE=compact LAYOUT_BUILD=$build SLACK_MACRO_GATES=10 SLACK_DB=$build/final/chest.def"
 says = "slack_report: FAIL, SRAM gate enable"
 needs = ["$build/final/chest.def", "$build/final/chest.spef"]
 
@@ -196,8 +196,8 @@ needs = ["$build/final/chest.def"]
 
 [[fault]]
 name = "busy_term_broken"
-build = "python3 tests/faults/busy_term_broken.py build/v2lp/rtl build/formal/broken_rtl"
-command = "make busy-proof BUSY_RTL=build/formal/broken_rtl"
+build = "python3 tests/faults/busy_term_broken.py build/v2lp/rtl build/formal/broken_rtl && rm -rf build/v2lp/rtl && mv build/formal/broken_rtl build/v2lp/rtl"
+command = "make busy-proof BUSY_RTL=build/v2lp/rtl"
 says = "busy_proof: FAIL"
 needs = ["build/v2lp/rtl/cov_engine.v"]
 
