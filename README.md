@@ -16,6 +16,33 @@ version 2 with clock gates inferred and lays it out anew in the compact die.
 |---|---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) | ![Routed layout, low-power spin](runs/layout_lp.png) |
 
+## Release 2.1 (in work, not released)
+
+Release 2.1 gates the spin's SRAM clocks by a power patch on interface
+version 2 (`eco/power.patch`, applied to the spin's copy only). It is **not
+signed off and not released**: the whole sign-off of run 46 gave **SIGNOFF
+FAIL** and no release run from a clean clone was made. Figures are from run
+46 on the code of commit `db0051c` and the commits after it up to the
+record (record [runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst)).
+
+| Target | Aim | Run 46 | State |
+|---|---|---|---|
+| Power on the workload at TT | at most 75.0 mW | 70.115 mW (run 38: 98.89 mW; SRAMs 40.60 against 69.48 mW) | met |
+| Core clock | 1228.8 MHz, gating checks included | setup +20.0 ps at SS | met |
+| Hold | at SS, and at least +10.0 ps at FF | +11.4 ps at FF, +31.3 ps at SS | met |
+| Mean clock arrival | within 5 ps of release 1.3's | +0.27, +2.96, +4.08 ps at SS, TT, FF | met |
+| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.74 ps at SS, 3.82 ps at FF | met |
+| SRAM gate enables | met at SS, no port in the cycle | setup +142.5 ps at SS, hold +136.4 ps at FF, no port path | met |
+| Electrical | sign-off's electrical check | `s_anchor_tvalid` meets logic with no buffer | **open** |
+| Hand-off views | views check within 2.0 ps | setup at SS 2.73 ps apart | **open** |
+| SLVT, cells, layers, DRC, drop | as release 2.0 | 12.0%, 55,970 placed, 0 violations, 0 DRC, 0.84% | met |
+| Releases 1.2 and 1.3 | unchanged | `make release-check` PASS | met |
+| Verification on the patched RTL | 90%, 26 of 30, 14 of 20 | 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
+
+Open besides: the documents' release 2.1 sections (plan, integration,
+design review findings 30 to 33), CI's time alone with the patched RTL,
+and the release run. Release 2.0 stays buildable at `a40a4b1`.
+
 ## Release 2.0
 
 Release 2.0 is the low-power spin of the compact block. It takes interface
