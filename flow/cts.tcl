@@ -135,6 +135,7 @@ protect_macro_clocks $hangings 1
 # Put a buffer between each data port and its logic
 # The timer leaves out the ports held by case analysis, which never switch.
 buffer_ports -inputs -outputs
+run_hook cts_ports
 
 # Repair setup with the placement's wire estimates
 source [file join $flow_dir area.tcl]

@@ -5,6 +5,7 @@ set lp_dir [file dirname [file normalize [info script]]]
 set layout_hooks [dict create \
     floorplan_pins [file join $lp_dir frozen_pins.tcl] \
     cts_start [file join $lp_dir clock_gates.tcl] \
+    cts_ports [file join $lp_dir port_buffers.tcl] \
     cts_repaired [file join $lp_dir clock_balance.tcl] \
     global_route_repair [file join $lp_dir power_recovery.tcl]]
 

@@ -50,7 +50,7 @@ LP_LAYOUT = OUTLINE=compact LAYOUT_BUILD=$(LP_DIR) LAYOUT_NETLIST=$(LP_NETLIST) 
 export LAYOUT_EXTRA_SETUP
 
 $(LP_DIR)/floorplan/$(LAYOUT_DESIGN).odb: lp/layout.tcl lp/frozen_pins.tcl lp/compact_pins.txt
-$(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/clock_gates.tcl lp/clock_balance.tcl
+$(LP_DIR)/cts/$(LAYOUT_DESIGN).odb: lp/clock_gates.tcl lp/clock_balance.tcl lp/port_buffers.tcl
 $(LP_DIR)/route/$(LAYOUT_DESIGN)_global.odb: lp/power_recovery.tcl
 $(LP_DIR)/eco/$(LAYOUT_DESIGN).odb: lp/macro_clock_trim.tcl lp/macro_clock_reference.txt lp/clock_arrival_reference.txt
 
