@@ -5,10 +5,12 @@
 # version 2 names those copies.
 
 V2_DIR = build/v2
-# The spin's power patch (eco/power.patch) is applied only to the spin's copy
-# in lp/lp.mk, so that the version 2 fixes never read it.
-LP_PATCHES = eco/power.patch
-V2_PATCHES = $(filter-out $(LP_PATCHES),$(sort $(wildcard eco/*.patch)))
+# The spin's power patch is applied only to the spin's copy in lp/lp.mk, so
+# that the version 2 fixes never read it. It comes in two parts, applied in
+# this order: the gated SRAM clocks, and the anchor write data register that
+# holds between written beats. A measurement build may name the first alone.
+LP_PATCHES ?= eco/power_gates.patch eco/power_write_data.patch
+V2_PATCHES = $(filter-out eco/power_%.patch,$(sort $(wildcard eco/*.patch)))
 V2_SOURCES = $(wildcard rtl/*.v) tb/chest_tb.sv $(wildcard model/*.py)
 
 v2-sources: $(V2_DIR)/design.json

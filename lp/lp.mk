@@ -91,3 +91,19 @@ signoff-lp:
 	exit $$status
 
 .PHONY: lp-place lp lp-equiv-placed signoff-lp
+
+# Measurement build of the power patch's first part alone: the gated SRAM
+# clocks, with the anchor write data register loading every cycle as in
+# version 2. Sign-off's power figure on it, against run 38 and the whole
+# patch, gives each part's gain. Its sources, synthesis and layout go to
+# build/v2lp_gates and build/lp_gates; the spin's build reads none of them.
+LP_GATES_ONLY = LP_DIR=build/lp_gates LP_SRC_DIR=build/v2lp_gates LP_PATCHES=eco/power_gates.patch
+
+lp-gates-only:
+	$(MAKE) $(LP_GATES_ONLY) lp-sources
+	$(MAKE) $(LP_GATES_ONLY) lp
+
+lp-gates-only-power:
+	signoff run signoff/chest_lp.toml --only power -D build=build/lp_gates --out build/signoff/lp_gates_only_power
+
+.PHONY: lp-gates-only lp-gates-only-power

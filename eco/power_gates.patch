@@ -8,28 +8,7 @@
  
      input [255:0] s_anchor_tdata,
      input s_anchor_tvalid,
-@@ -126,8 +127,8 @@
-         end
- 
-     // Register the write
--    // The data register loads every cycle so that s_anchor_tvalid fans out
--    // only to a few control flops.
-+    // The data register loads only with a beat that is written, and holds
-+    // otherwise, so that its clock can be gated.
-     always @(posedge clk)
-         if (!reset_n) begin
-             write_valid <= 1'b0;
-@@ -138,7 +139,8 @@
-         end
- 
-     always @(posedge clk)
--        write_data <= s_anchor_tdata;
-+        if (open_slot | slot_beat)
-+            write_data <= s_anchor_tdata;
- 
-     // Steer each SRAM between ingest writes and pass reads
-     wire [3:0] write_select;
-@@ -149,6 +151,7 @@
+@@ -149,6 +150,7 @@
  
      sram_256x256 u_a0 (
          .clk(clk),
@@ -37,7 +16,7 @@
          .ce(write_select[0] | rd_ce[0]),
          .we(write_select[0]),
          .addr(write_valid ? write_rb : rd_addr[7:0]),
-@@ -158,6 +161,7 @@
+@@ -158,6 +160,7 @@
  
      sram_256x256 u_a1 (
          .clk(clk),
@@ -45,7 +24,7 @@
          .ce(write_select[1] | rd_ce[1]),
          .we(write_select[1]),
          .addr(write_valid ? write_rb : rd_addr[15:8]),
-@@ -167,6 +171,7 @@
+@@ -167,6 +170,7 @@
  
      sram_256x256 u_a2 (
          .clk(clk),
@@ -53,7 +32,7 @@
          .ce(write_select[2] | rd_ce[2]),
          .we(write_select[2]),
          .addr(write_valid ? write_rb : rd_addr[23:16]),
-@@ -176,6 +181,7 @@
+@@ -176,6 +180,7 @@
  
      sram_256x256 u_a3 (
          .clk(clk),

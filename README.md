@@ -19,7 +19,7 @@ version 2 with clock gates inferred and lays it out anew in the compact die.
 ## Release 2.1 (in work, not released)
 
 Release 2.1 gates the spin's SRAM clocks by a power patch on interface
-version 2 (`eco/power.patch`, applied to the spin's copy only). It is **not
+version 2 (`eco/power_gates.patch` and `eco/power_write_data.patch`, applied to the spin's copy only). It is **not
 signed off and not released**: the whole sign-off of run 46 gave **SIGNOFF
 FAIL** and no release run from a clean clone was made. Figures are from run
 46 on the code of commit `db0051c` and the commits after it up to the
