@@ -4,7 +4,8 @@
 # Reads the guides that scripts/route_guides.tcl wrote, counts the tracks that
 # they take in square tiles on each routing layer, and draws for each tile
 # the fullest layer from M2 to M7 (white empty, yellow half, red full, purple
-# over), with the macros in grey. Prints the fullest tiles and the M6 tracks
+# over), with the macros in grey, over a legend bar with the share of the
+# tracks at its ticks and a purple block for tiles over full. Prints the fullest tiles and the M6 tracks
 # that cross each given vertical line, such as one over a macro column.
 # A guide is a box of whole gcells. It takes one track of its layer across
 # each gcell edge that it spans along the layer's direction, as the router
@@ -18,6 +19,8 @@ import os
 import struct
 import sys
 import zlib
+
+from drop_map import draw_text
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
@@ -42,6 +45,38 @@ def colour(share):
     if share <= 0.5:
         return (255, 255, int(255 * (1.0 - 2.0 * share)))
     return (255, int(255 * (2.0 - 2.0 * share)), 0)
+
+
+def legend(width):
+    # Return rows below the map: the colour scale from empty to full at its
+    # ticks, a purple block for over full, and a grey one for the macros
+    size = 2
+    bar_left, bar_right = 10, max(10 + 120, width - 150)
+    height = 5 * size * 2 + 30
+    canvas = [[(255, 255, 255)] * width for _ in range(height)]
+    for column in range(bar_left, bar_right):
+        share = (column - bar_left) / float(bar_right - bar_left - 1)
+        for line in range(6, 18):
+            canvas[line][column] = colour(share)
+    for left, fill, label in ((bar_right + 40, (150, 0, 150), ">100%"), (bar_right + 100, (200, 200, 200), "MACRO")):
+        for line in range(6, 18):
+            for column in range(left, min(width, left + 24)):
+                canvas[line][column] = fill
+        draw_text(canvas, label, min(left, width - len(label) * 4 * size), 24, size)
+    for line in (5, 18):
+        for column in range(bar_left - 1, bar_right + 1):
+            canvas[line][column] = (0, 0, 0)
+    for line in range(5, 19):
+        canvas[line][bar_left - 1] = canvas[line][bar_right] = (0, 0, 0)
+    for value in (0, 25, 50, 75, 100):
+        column = bar_left + int(round((bar_right - bar_left - 1) * value / 100.0))
+        for line in range(18, 22):
+            canvas[line][column] = (0, 0, 0)
+        if value % 50 == 0:
+            label = "%d%%" % value
+            left = min(max(0, column - len(label) * 2 * size // 2), width - len(label) * 4 * size)
+            draw_text(canvas, label, left, 24, size)
+    return canvas
 
 
 def main():
@@ -137,8 +172,9 @@ def main():
                 pixel = (200, 200, 200)
             row.extend([pixel] * zoom)
         pixels.extend([row] * zoom)
+    pixels.extend(legend(columns * zoom))
     os.makedirs(os.path.dirname(os.path.abspath(args.png)), exist_ok=True)
-    write_png(args.png, pixels, columns * zoom, lines * zoom)
+    write_png(args.png, pixels, columns * zoom, len(pixels))
     print("congestion_map: %sdrawn to %s" % (title, args.png))
     return 0
 
