@@ -399,3 +399,78 @@ running a flow. Findings 25 to 29 below are that review's. The runs are in
        last change.
      - The stage order of ``lp/layout.tcl``; run 38's hold at FF in
        sign-off
+
+Review of the gated SRAM clocks
+-------------------------------
+
+The plan's section Low-power spin with gated SRAM clocks (release 2.1) was
+reviewed against the requirements and the whole plan, by working reads,
+writes, stalls, the smoother's read-modify-write, the residual swap, resets
+and scan shift through the gated SRAM clocks, without running a flow.
+Findings 30 to 33 below are that review's. The runs are in
+``runs/16_gated_sram_clocks.rst``; run 47 is the spin signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30. The SRAM clock pins are tapped 40 to 90 ps ahead of the register
+       leaves at SS (about 29 ps at FF), which is the macro inputs' hold
+       budget. A gate balanced as an ordinary sink takes that advance to 0,
+       and a gate behind release 2.0's tap takes its own delay off it, so
+       about 2,650 macro inputs would lose up to 29 ps of hold at FF.
+     - serious
+     - Each gate stands beside its macro's clock pin and drives it alone.
+       Its clock pin is hung after the tree is built, outside the
+       balancing, on a tap through a buffer; tap, buffer and gate sizes are
+       chosen by trial so that the pin keeps release 2.0's lead ahead of the
+       registers' mean arrival at SS and FF (``lp/layout.tcl``,
+       ``flow/macro_clocks.tcl``), and the ECO stage trims them on the
+       routed database (``lp/macro_clock_trim.tcl``). ``make
+       arrival-check`` holds each pin within 5 ps of
+       ``lp/macro_clock_reference.txt``. The enable is timed to the gate's
+       edge, and the slack report gives its slack.
+     - Run 47: ``make arrival-check`` (every pin within 4.49 ps at SS and
+       3.40 ps at FF); the fault ``macro_clock_shifted``; sign-off's hold
+       at FF of +10.7 ps and its gating checks at SS; the slack report's
+       SRAM gate enables (+147.3 ps setup at SS, +128.8 ps hold at FF, no
+       path from a port); the fault ``gate_enable_port``
+   * - 31. An enable on the covariance lanes' stages, stuck at 1 by a
+       mutant, makes them load in every cycle as in release 2.0, which the
+       locked bench passes, and it changes no RAM pin. Read as the
+       residual's valid, the same enable would add word 11's product twelve
+       more times in the last group of a 217-RB symbol, because the
+       one-cycle accumulate has no enable.
+     - serious
+     - The lanes keep their registers. Only the anchor write data register
+       gets a hold enable (``eco/power_write_data.patch``), whose stuck-open
+       mutant changes only RAM pins while idle.
+     - Run 47: the mutants (2 of 2 items) and the bench (14 of 14) of the
+       whole sign-off on the patched RTL, and ``make busy-proof`` for the
+       one survivor, the engine's busy term
+   * - 32. The plan named the kit's SRAM model for the unknown read data
+       after an idle edge, but the project never compiles the kit's models,
+       and behind a gate the project's model never sees an edge with the
+       chip enable low, so no run of the new RTL reaches the unknown case.
+     - minor
+     - The plan names the project's model. The patch changes no logic that
+       takes an SRAM's read data, so version 2's runs on the ungated clock
+       keep showing the read latency rule, and the spin's runs show the
+       gated case.
+     - CI's version 2 bench runs (``signoff/chest_eco.toml`` and
+       ``signoff/chest_compact_eco.toml``, ``--only lock,design,bench``);
+       run 47's bench, gate-level simulation and four-state check
+       (``make xcheck``) on the patched RTL
+   * - 33. The estimate took about 1 mW from the lanes idling between
+       symbols. At C = 6 a residual macro is accessed at most 58.3% of the
+       cycles, and the measured 57% shows the lanes busy in about 98% of
+       the workload, so that saving is not there.
+     - minor
+     - The lanes' change is dropped and the estimate restated as about
+       69.6 mW. The duties are given against their ceilings at C = 6.
+     - The power by unit of runs 47 and 48 against run 38 in
+       ``runs/16_gated_sram_clocks.rst``

@@ -7,7 +7,9 @@ synthesis; runs of the compact outline start from release 1.0's synthesized
 netlist, unchanged; runs of the spin start from its own synthesis of
 interface version 2. Timing is at SS for setup and FF for hold, with 5% OCV
 and the specification's uncertainty, from the flow's own report of the last
-stage reached (ideal clocks at placement, the tree and the routes' estimates
+stage reached (n/r where the record kept no flow figure: runs 40 to 46
+were judged on sign-off's figures and the arrival check, which their record
+gives; ideal clocks at placement, the tree and the routes' estimates
 at global route, the tree and extracted wires at GDS). Overflow is of the
 trial or real global route, in gcell edges over the reserve; stage "fix"
 is the metal-only fix on a routed base, whose route is incremental. DRC is the
@@ -64,6 +66,15 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 37  spin    Balance to 318.4 ps, pins moved           GDS       +24.1 ps   0          +11.4 ps   0        0     6,063
 38  spin    Pins from release 1.3, sign-off open      GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
 39  spin    Release 2.0, from a clean clone           GDS       +22.6 ps   0          +11.6 ps   0        0     6,063
+40  spin    SRAM gates hung as 2.0's SRAM buffers     CTS       n/a        n/a        n/a        n/a      n/a   n/r
+41  spin    Gate clock pins aimed by trial at SS      GDS       n/r        n/r        n/r        n/r      n/r   n/r
+42  spin    Joint SS and FF aim of the gates          GDS       n/r        n/r        n/r        n/r      n/r   n/r
+43  spin    Tree choice, aim 315.5 ps                 GDS       n/r        n/r        n/r        n/r      n/r   n/r
+44  spin    Gates aimed 4 ps early, second search     GDS       n/r        n/r        n/r        n/r      n/r   n/r
+45  spin    Tree choice aware of FF                   GDS       n/r        n/r        n/r        n/r      n/r   n/r
+46  spin    Root cell trim on the routed database     GDS       n/r        n/r        n/r        n/r      0     n/r
+47  spin    Port nets held to their buffers           GDS       +13.7 ps   0          +11.5 ps   1        0     6,073
+48  spin    SRAM gates alone, for the power figure    GDS       +23.4 ps   0          +11.3 ps   1        0     6,027
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -109,6 +120,11 @@ Records:
 - ``15_release_2_0.rst``: release 2.0 (run 39), the spin from a clean
   clone, equal to run 38, its sign-off and release verdicts, and the check
   of releases 1.2 and 1.3 on the same clone
+- ``16_gated_sram_clocks.rst``: the gated SRAM clocks of release 2.1 (runs
+  40 to 48): the gates' hanging and aim, the tree choice, the trim on the
+  routed database, run 46's failed sign-off, the port buffer held in run
+  47 and its whole sign-off, the SRAM clock pins against release 2.0's,
+  the power by part and unit of runs 38, 48 and 47, and the DRC draws
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
@@ -117,7 +133,8 @@ signoff/chest_compact.toml --record``. The ``chest_eco`` rows come from
 ``signoff run signoff/chest_eco.toml --record`` on run 30, and the
 ``chest_compact_eco`` rows from ``signoff run signoff/chest_compact_eco.toml
 --record`` on the build of run 32's first part, and the ``chest_lp`` rows from
-``signoff run signoff/chest_lp.toml --record`` on run 38. Each later sign-off compares its
+``signoff run signoff/chest_lp.toml --record`` on run 47 (run 38's until
+then). Each later sign-off compares its
 figures with them. ``layout.png`` and ``layout_compact.png`` are the final
 layouts of run 26, drawn by ``flow/image.py``; the release build of run 27
 is equal to them, and the fixed layouts of run 30 draw the same pictures
@@ -125,6 +142,11 @@ byte for byte, since the picture shows cells and clock wires and the fix
 moves neither. ``wide/`` holds the wide
 outline's drop maps (run 20 first, run 26 final) and ``compact/`` the
 pictures of the compact outline's records. ``layout_lp.png`` is the low-power
-spin's final layout of run 38, and ``lp/`` holds its congestion map
-(``make congestion-map``) and its drop maps (``make drop-map`` on the whole
-sign-off's ir check), each map with a bar from no drop to 3% of the supply.
+spin's final layout of run 47. ``lp/`` holds run 38's congestion map
+(``congestion.png``, ``make congestion-map``) and drop maps
+(``final_vdd_drop.png``, ``final_vss_drop.png``, ``make drop-map`` on the
+whole sign-off's ir check), each drop map with a bar from no drop to 3% of
+the supply, and run 47's (``congestion_run47.png``, with a bar from empty
+to full tracks, a block for over full and one for macros;
+``vdd_drop_run47.png``, ``vss_drop_run47.png``), beside the excerpts of
+the sign-offs and own checks of runs 46 and 47.

@@ -63,16 +63,16 @@ chest_eco,timed_endpoints,45278
 chest_eco,wire_length_um,551073
 chest_lp,bench_slot_cycles,21708
 chest_lp,bench_symbol_cycles,15741
-chest_lp,cell_area_um2,8411.67
+chest_lp,cell_area_um2,8419.25
 chest_lp,core_area_um2,40864.2
 chest_lp,die_area_um2,52595.4
 chest_lp,excepted_endpoints,126
 chest_lp,exceptions,23
-chest_lp,hold_slack_ns,0.011411
+chest_lp,hold_slack_ns,0.010729
 chest_lp,max_delays_ns,15.6276
 chest_lp,period_ns,0.8138
-chest_lp,power_mw,70.1152
-chest_lp,setup_slack_ns,0.020018
+chest_lp,power_mw,70.1517
+chest_lp,setup_slack_ns,0.018139
 chest_lp,synth_cells,38757
 chest_lp,timed_endpoints,45468
-chest_lp,wire_length_um,524621
+chest_lp,wire_length_um,523743
