@@ -689,3 +689,121 @@ Views of release 2.0
 The views are the same files as release 1.3's, each written with one corner
 loaded. ``make views-check OUTLINE=compact LAYOUT_BUILD=build/lp`` timed the
 handed-over files alone and read them back, and passed.
+
+Low-power compact block with gated SRAM clocks (release 2.1)
+------------------------------------------------------------
+
+Release 2.1 is release 2.0 with gated SRAM clocks: each SRAM is clocked
+through a gate of its own, whose enable is the macro's chip enable and
+whose test enable is ``scan_en``, and the anchor store's write data
+register holds between written beats. The function, the interface and the
+register map are version 2's. It goes in place of release 2.0 or 1.3's
+compact block: everything in the sections above holds for it except the
+figures below, which come from run 47's whole sign-off and own checks
+(``runs/16_gated_sram_clocks.rst``). ``make lp`` writes its views into
+``build/lp/views/``.
+
+Abstract
+~~~~~~~~
+
+``chest.lef`` is byte for byte release 1.3's compact LEF (``cmp`` of run
+47's against the LEF of release 1.3's fixed compact layout, which ``make
+release-check`` holds to its checksums on the same build), and sign-off's
+frozen check found the pins, the outline and the layers M8, M9, V7 and V8
+unchanged from the compact base.
+
+Clocks
+~~~~~~
+
+The mean arrival at the registers stays within 5 ps of release 1.3's
+compact figures, so the SoC's tree needs no change (``make arrival-check``
+on the final layout, extracted as sign-off does):
+
+====== ======= ============== ================ ========================
+Clock  Corner  Mean arrival   Against 1.3      Port registers off mean
+====== ======= ============== ================ ========================
+clk    SS      292.5 ps       -1.0 ps          10.4 ps at most
+clk    TT      222.5 ps       +1.9 ps          10.3 ps at most
+clk    FF      182.9 ps       +3.1 ps          10.1 ps at most
+pclk   SS      76.8 ps        -0.8 ps          1.3 ps at most
+pclk   TT      55.8 ps        -0.7 ps          1.2 ps at most
+pclk   FF      44.2 ps        -0.7 ps          1.2 ps at most
+====== ======= ============== ================ ========================
+
+Each SRAM clock pin keeps release 2.0's arrival within 5 ps at SS and FF
+(run 47: at most 4.49 ps off at SS and 3.40 ps at FF; the table is in the
+run's record), so the macro inputs keep their hold budget and the read
+paths their time. Each SRAM's gate stands beside its clock pin and is
+clocked from a tap ahead of the register leaves, outside the tree's
+balance. In scan shift every gate is open through ``scan_en``.
+
+Port slack
+~~~~~~~~~~
+
+The port delays are those of the compact outline. The least slack of each
+port group, from ``make slack-report`` on the final layout's extracted
+wires (the flow's timer):
+
+=============================== ================== ================
+Ports                           Hold slack at FF   Setup slack at SS
+=============================== ================== ================
+Detector TREADY inputs          +22.3 ps           +13.7 ps
+Detector outputs                +22.3 ps           +45.9 ps
+Anchor inputs                   +14.9 ps           +96.1 ps
+Residual inputs                 +14.3 ps           +54.9 ps
+Estimator TREADY outputs        +42.7 ps           +160.6 ps
+APB inputs                      +14.1 ps           +1,284.6 ps
+APB outputs                     +26.6 ps           +1,284.6 ps
+Scan inputs                     +17.9 ps           +505.1 ps
+Scan outputs                    +36.4 ps           +148.5 ps
+=============================== ================== ================
+
+Sign-off's hold at FF over all paths is +10.7 ps and its setup at SS
++18.1 ps.
+
+Power
+~~~~~
+
+Sign-off's power on the workload, at each corner (run 47):
+
+====== ========== ========== ===================================
+Corner Power      SRAMs      Standard cells
+====== ========== ========== ===================================
+TT     70.15 mW   40.60 mW   29.55 mW
+SS     66.55 mW   40.60 mW   25.95 mW
+FF     79.39 mW   40.61 mW   38.79 mW
+====== ========== ========== ===================================
+
+The SRAMs' figure holds the 35.0 mW that the specification states for
+them, at every corner, and 5.60 mW from their timing models, against
+34.48 mW in release 2.0. **The saving is what the kit's SRAM timing model
+charges for a clock edge**: that model puts almost all of a macro's power
+on its clock pin, whatever the chip enable. A memory whose clock power
+depends on its chip enable draws less on an idle edge than this model
+charges, and would save less behind the gate. The
+block's own drop at this power, every M9 pin shape held at the ideal
+supply:
+
+====== ============== =============== ==============================
+Rail   Block's drop   Of the 3% limit Left for the SoC's grid
+====== ============== =============== ==============================
+VDD    5.47 mV    0.78%    2.22% (15.5 mV)
+VSS    5.00 mV    0.71%    2.29% (16.0 mV)
+====== ============== =============== ==============================
+
+Spare cells
+~~~~~~~~~~~
+
+31 clusters of the kinds of release 1.2, 496 cells (0.88% of the standard
+cells), none used; every row position lies within 28.7 um of a cell of
+each kind. The ``clk`` spare flops sit on ungated ``clk`` leaves and the
+two ``pclk`` flops in the ``apb`` cluster (``make spare-report``).
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+The views are the same files as release 1.3's, each written with one
+corner loaded. ``make views-check OUTLINE=compact LAYOUT_BUILD=build/lp``
+timed the handed-over files alone and read them back, and passed: setup at
+SS in mode func 14.19 ps against the flow's 13.66 ps, hold at FF 11.46 ps
+against 11.45 ps.

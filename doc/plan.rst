@@ -828,3 +828,101 @@ missed, because the SRAMs' power is fixed without a change of the RTL, and
 stands open with that figure. Every other target of release 1.3's compact
 block holds, and the mean clock arrival came out within 2.3 ps of release
 1.3's at SS, TT and FF.
+
+Low-power spin with gated SRAM clocks (release 2.1)
+---------------------------------------------------
+
+Release 2.0 drew 98.89 mW on the workload at TT (run 38), and its
+breakdown put 69.48 mW in the ten SRAMs: 34.48 mW in their timing models,
+almost all on the clock pin, which toggles in every cycle, and the 35.0 mW
+that the specification states for them. Release 2.1 changes the RTL that
+2.0 kept, by a power patch on interface version 2, and signs ``chest_lp``
+off at its own aim of at most 75.0 mW with every other target of 2.0. The
+runs are in ``runs/16_gated_sram_clocks.rst``.
+
+The power patch
+~~~~~~~~~~~~~~~
+
+Make applies the patch after the version 2 patches, to the copy in
+``build/v2lp`` that the spin builds from; the version 2 fixes and the base
+builds do not read it. It changes nothing that the interface document
+specifies: the locked version 2 bench, cases and model run on it unchanged,
+and INFO reads version 2. It has two parts, each measured by sign-off's
+power figure (``--only power``, its own ``--out``) on a layout of its own:
+
+================================================ ========== ==========================================
+Change                                           Gain at TT Measured
+================================================ ========== ==========================================
+``eco/power_gates.patch``: each SRAM wrapper     28.03 mW   run 48 (70.861 mW) against run 38
+clocks its macro through the project's                      (98.886 mW, release 2.0 rebuilt)
+``clock_gate`` wrapper, enable = the macro's
+chip enable, test enable = ``scan_en``
+``eco/power_write_data.patch``: the register     0.71 mW    run 47 (70.152 mW) against run 48
+that drives the anchor macros' write data pins
+loads only with ``open_slot | slot_beat``
+================================================ ========== ==========================================
+
+The gates cut the SRAMs' timing models from 34.48 to 5.60 mW: each macro
+now sees an edge only in the cycles in which it reads or writes (its chip
+enable is high 1.4% of the workload in the anchor store, 2.0% in the
+smoother and 57% in the residual buffer), and in every cycle of scan
+shift. The write data register becomes an ordinary enable, which the
+spin's inferred gating takes: its 256 flops fall from 0.47 to 0.09 mW. The
+covariance lanes keep their registers, since the lanes are busy in about
+98% of the workload and their one-cycle accumulate has no enable (design
+review, finding 31 and 33). No further change was made: in the breakdown
+of run 47 no other part that the RTL could cut stands above the 0.2 to
+0.3 mW by which untouched units move between two layouts.
+
+Gate enables
+~~~~~~~~~~~~
+
+Each gate samples its enable at its own clock edge, which leads the
+register leaves by the SRAM pin's lead (40 to 90 ps at SS). No chip
+enable depends on a port within the cycle, and every one meets the gate's
+setup at SS, so none had to be computed a cycle earlier. The
+slack report (``make slack-report``) gives the gates' enable slack on the
+final routed database and fails on any path from an input port to an
+enable; run 47: +147.3 ps of setup at SS with 5% OCV and the 25 ps
+uncertainty, +128.8 ps of hold at FF, no path from a port. Sign-off's
+gating checks time the same enables.
+
+Read data
+~~~~~~~~~
+
+The project's SRAM model makes the read data unknown after a clock edge
+with the chip enable low. Behind a gate no such edge comes, so the spin's
+runs show only the gated case. The patch changes no logic that takes an
+SRAM's read data, so version 2's runs on the ungated clock (CI's version 2
+bench runs) keep showing that no output or register uses read data outside
+the cycle that the wrapper's read latency names.
+
+Layout
+~~~~~~
+
+The floorplan, pins, macros and grid are release 2.0's. Each SRAM gate is
+found by query and placed beside its macro's clock pin, which it drives
+alone. Its clock pin is taken off the clock before the tree is built and
+hung afterwards, outside the tree's balancing, on a tap through a buffer;
+tap, buffer and gate size are chosen by trial so that the pin keeps
+release 2.0's lead ahead of the registers' mean arrival at SS and FF
+(``lp/layout.tcl``). The ECO stage trims each tap's buffer and gate on the
+routed database against ``lp/macro_clock_reference.txt``, before its hold
+repair, which stays the last change (``lp/macro_clock_trim.tcl``). The tree
+is built with the first of a list of settings that comes out at or below
+the latest mean arrival, and balanced at its root to release 1.3's figures,
+as in 2.0. Power recovery runs on the global routes, before the ECO stage.
+
+Every net between a port and its lone buffer is marked not to be touched
+after port buffering (``lp/port_buffers.tcl``): in run 46 setup repair
+rebuilt the cone behind ``s_anchor_tvalid``, which the write data enable
+makes that port load, and took the port's buffer into it.
+
+Result
+~~~~~~
+
+Run 47 draws 70.152 mW at TT (66.553 mW at SS, 79.393 mW at FF) and passes
+the whole sign-off and every own check: setup +18.1 ps at SS, hold +10.7 ps
+at FF, the mean arrival -0.99, +1.91 and +3.14 ps from release 1.3's at SS,
+TT and FF, every SRAM clock pin within 4.49 ps of release 2.0's at SS and
+3.40 ps at FF, SLVT 12.7%, drop 0.78%.
