@@ -16,32 +16,57 @@ version 2 with clock gates inferred and lays it out anew in the compact die.
 |---|---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) | ![Routed layout, low-power spin](runs/layout_lp.png) |
 
-## Release 2.1 (in work, not released)
+## Release 2.1 (signed off in run 47; release run to come)
 
 Release 2.1 gates the spin's SRAM clocks by a power patch on interface
-version 2 (`eco/power_gates.patch` and `eco/power_write_data.patch`, applied to the spin's copy only). It is **not
-signed off and not released**: the whole sign-off of run 46 gave **SIGNOFF
-FAIL** and no release run from a clean clone was made. Figures are from run
-46 on the code of commit `db0051c` and the commits after it up to the
-record (record [runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst)).
+version 2, in two parts applied to the spin's copy only:
+`eco/power_gates.patch` clocks each SRAM through the project's clock gate
+(enable = chip enable, test enable = `scan_en`), and
+`eco/power_write_data.patch` holds the anchor write data register between
+written beats. The floorplan, pins, macros, grid and abstract are release
+2.0's, so it goes in place of release 2.0 or 1.3's compact block. `make
+signoff-lp` builds releases 1.2 and 1.3 beside it, signs it off with
+`signoff/chest_lp.toml` and runs the own checks. The plan's section
+Low-power spin with gated SRAM clocks (release 2.1) in
+[doc/plan.rst](doc/plan.rst) gives the changes and their gains, and
+[runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst) the runs.
 
-| Target | Aim | Run 46 | State |
+Run 47's whole sign-off (`signoff run signoff/chest_lp.toml --record`) gave
+**SIGNOFF PASS** (30 checks passed), and every own check passed. Its code
+is commit `1472172`; the next commit split the patch into its two files
+with the same patched RTL. The release run from a clean clone is not yet
+made. Figures are run 47's:
+
+| Target | Aim | Run 47 | State |
 |---|---|---|---|
-| Power on the workload at TT | at most 75.0 mW | 70.115 mW (run 38: 98.89 mW; SRAMs 40.60 against 69.48 mW) | met |
-| Core clock | 1228.8 MHz, gating checks included | setup +20.0 ps at SS | met |
-| Hold | at SS, and at least +10.0 ps at FF | +11.4 ps at FF, +31.3 ps at SS | met |
-| Mean clock arrival | within 5 ps of release 1.3's | +0.27, +2.96, +4.08 ps at SS, TT, FF | met |
-| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.74 ps at SS, 3.82 ps at FF | met |
-| SRAM gate enables | met at SS, no port in the cycle | setup +142.5 ps at SS, hold +136.4 ps at FF, no port path | met |
-| Electrical | sign-off's electrical check | `s_anchor_tvalid` meets logic with no buffer | **open** |
-| Hand-off views | views check within 2.0 ps | setup at SS 2.73 ps apart | **open** |
-| SLVT, cells, layers, DRC, drop | as release 2.0 | 12.0%, 55,970 placed, 0 violations, 0 DRC, 0.84% | met |
+| Power on the workload at TT | at most 75.0 mW | 70.152 mW (run 38: 98.89 mW; SRAMs 40.60 against 69.48 mW); 66.55 mW at SS, 79.39 mW at FF | met |
+| Gain of each part | measured by sign-off's power figure | SRAM gates 28.03 mW (run 48 against run 38), write data hold 0.71 mW (run 47 against run 48) | given |
+| Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +18.1 ps at SS | met |
+| Hold | at SS, and at least +10.0 ps at FF, ports included | +10.7 ps at FF, +32.6 ps at SS | met |
+| Port budgets, port registers | within 30 ps of the mean arrival | 10.4 ps at most (`make arrival-check`) | met |
+| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.91, +3.14 ps at SS, TT, FF | met |
+| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.49 ps at SS, 3.40 ps at FF | met |
+| SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +147.3 ps at SS, hold +128.8 ps at FF, no port path (`make slack-report`) | met |
+| SLVT | at most 35% | 12.7% | met |
+| Cells | within the ceiling | 38,717 logic cells (at most 147,000), 56,063 placed | met |
+| Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
+| DRC deck | clean on its windows and two further `--seed` draws | 0 judged markers (seeds 2 and 3 also 0) | met |
+| Drop | at most 2.0% per rail | 0.78% VDD, 0.71% VSS | met |
+| Slot and symbol goals | as the specification | 21,708 and 15,741 cycles | met |
+| Frozen pins, outline, grid layers | unchanged from the compact base | 0 changes | met |
+| Abstract | byte for byte 1.3's compact LEF | equal (`cmp`) | met |
+| Electrical | sign-off's check, every port buffered | 0 over; every port buffered | met |
+| Hand-off views | views check within 2.0 ps | 0.53 ps apart at SS | met |
+| Spares | spare report | 496 cells, 31 clusters, within 28.7 um | met |
 | Releases 1.2 and 1.3 | unchanged | `make release-check` PASS | met |
-| Verification on the patched RTL | 90%, 26 of 30, 14 of 20 | 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
+| Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
 
-Open besides: the documents' release 2.1 sections (plan, integration,
-design review findings 30 to 33), CI's time alone with the patched RTL,
-and the release run. Release 2.0 stays buildable at `a40a4b1`.
+Open: the release run from a clean clone. Known weaknesses are listed in
+the record: hold at FF and the SRAM pins sit close to their bounds, the
+tree builder's latency moves by tens of ps with its settings, and its
+trees in runs 47 and 48 hold about 440 more buffers than release 2.0's for a
+cause not found. Release 2.0 stays buildable at `a40a4b1`: clone that
+commit and run `make signoff-lp` there.
 
 ## Release 2.0
 
