@@ -75,6 +75,7 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 46  spin    Root cell trim on the routed database     GDS       n/r        n/r        n/r        n/r      0     n/r
 47  spin    Port nets held to their buffers           GDS       +13.7 ps   0          +11.5 ps   1        0     6,073
 48  spin    SRAM gates alone, for the power figure    GDS       +23.4 ps   0          +11.3 ps   1        0     6,027
+49  spin    Release 2.1, from a clean clone           GDS       +13.7 ps   0          +11.5 ps   1        0     6,073
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -125,6 +126,9 @@ Records:
   routed database, run 46's failed sign-off, the port buffer held in run
   47 and its whole sign-off, the SRAM clock pins against release 2.0's,
   the power by part and unit of runs 38, 48 and 47, and the DRC draws
+- ``17_release_2_1.rst``: release 2.1 (run 49), the spin from a clean
+  clone, equal to run 47, its sign-off and release verdicts, the check of
+  releases 1.2 and 1.3 on the same clone, and CI's time
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml

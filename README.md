@@ -16,7 +16,7 @@ version 2 with clock gates inferred and lays it out anew in the compact die.
 |---|---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) | ![Routed layout, low-power spin](runs/layout_lp.png) |
 
-## Release 2.1 (signed off in run 47; release run to come)
+## Release 2.1
 
 Release 2.1 gates the spin's SRAM clocks by a power patch on interface
 version 2, in two parts applied to the spin's copy only:
@@ -31,11 +31,20 @@ Low-power spin with gated SRAM clocks (release 2.1) in
 [doc/plan.rst](doc/plan.rst) gives the changes and their gains, and
 [runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst) the runs.
 
-Run 47's whole sign-off (`signoff run signoff/chest_lp.toml --record`) gave
-**SIGNOFF PASS** (30 checks passed), and every own check passed. Its code
-is commit `1472172`; the next commit split the patch into its two files
-with the same patched RTL. The release run from a clean clone is not yet
-made. Figures are run 47's:
+Release 2.1 is commit `748114d`, and it is **signed off**. From a clean
+clone beside the locked limits (run 49), `make signoff-lp` gave **SIGNOFF
+PASS** (31 checks passed) with every own check passing, `signoff run
+signoff/chest_lp.toml --release` on the same build gave **SIGNOFF PASS**,
+and `make release-check` on the same clone passed, so releases 1.2 and 1.3
+are unchanged; the four earlier sign-off targets were not run again, and
+the release check stands for them. The record is
+[runs/17_release_2_1.rst](runs/17_release_2_1.rst).
+
+The figures below are from run 47, the whole sign-off `signoff run
+signoff/chest_lp.toml --record` and the own checks on the code of commit
+`1472172` (the next commit split the patch into its two files with the same
+patched RTL); the release build of run 49 at `748114d` gave the same final
+DEF, SPEF, netlist and LEF byte for byte and the same figures.
 
 | Target | Aim | Run 47 | State |
 |---|---|---|---|
@@ -61,8 +70,9 @@ made. Figures are run 47's:
 | Releases 1.2 and 1.3 | unchanged | `make release-check` PASS | met |
 | Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
 
-Open: the release run from a clean clone. Known weaknesses are listed in
-the record: hold at FF and the SRAM pins sit close to their bounds, the
+Nothing of release 2.1 is open. CI on a clean clone of `748114d` with an
+empty HOME, alone on the machine, passed its 16 steps in 4 min 37 s, the
+spin's patched RTL among them. Known weaknesses are listed in the record: hold at FF and the SRAM pins sit close to their bounds, the
 tree builder's latency moves by tens of ps with its settings, and its
 trees in runs 47 and 48 hold about 440 more buffers than release 2.0's for a
 cause not found. Release 2.0 stays buildable at `a40a4b1`: clone that
