@@ -52,12 +52,13 @@ DEF, SPEF, netlist and LEF byte for byte and the same figures.
 | Gain of each part | measured by sign-off's power figure | SRAM gates 28.03 mW (run 48 against run 38), write data hold 0.71 mW (run 47 against run 48) | given |
 | Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +18.1 ps at SS | met |
 | Hold | at SS, and at least +10.0 ps at FF, ports included | +10.7 ps at FF, +32.6 ps at SS | met |
-| Port budgets, port registers | within 30 ps of the mean arrival | 10.4 ps at most (`make arrival-check`) | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port hold at FF +14.1 ps (APB inputs), least port setup at SS +13.7 ps (detector TREADY inputs, `make slack-report`) | met |
+| Port registers | within 30 ps of the mean clock arrival | 10.4 ps at most (`make arrival-check`) | met |
 | Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.91, +3.14 ps at SS, TT, FF | met |
 | SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.49 ps at SS, 3.40 ps at FF | met |
 | SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +147.3 ps at SS, hold +128.8 ps at FF, no port path (`make slack-report`) | met |
 | SLVT | at most 35% | 12.7% | met |
-| Cells | within the ceiling | 38,717 logic cells (at most 147,000), 56,063 placed | met |
+| Cells | within the ceiling | 38,717 logic cells (sign-off's bar 147,000), 56,063 placed | met |
 | Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
 | DRC deck | clean on its windows and two further `--seed` draws | 0 judged markers (seeds 2 and 3 also 0) | met |
 | Drop | at most 2.0% per rail | 0.78% VDD, 0.71% VSS | met |
@@ -80,82 +81,19 @@ commit and run `make signoff-lp` there.
 
 ## Release 2.0
 
-Release 2.0 is the low-power spin of the compact block. It takes interface
-version 2 exactly as release 1.3's patches make it, synthesizes it with
-clock gates inferred (47 gates over 2,243 registers, besides the 53
-instantiated gates over 5,344), and lays it out in release 1.3's compact
-die with its pins, macro places and power grid, so its abstract is byte for
-byte release 1.3's compact LEF and the SoC can take it in place of that
-block. `make signoff-lp` builds releases 1.2 and 1.3 beside it, signs it off
-with `signoff/chest_lp.toml` and runs the own checks. The plan's section
-Low-power spin of the compact outline (release 2.0) in
-[doc/plan.rst](doc/plan.rst) gives the breakdown and the rules, and
-[runs/14_low_power_spin.rst](runs/14_low_power_spin.rst) the runs.
-
-Release 2.0 is commit `a40a4b1`, and it is **not signed off**. From a clean
-clone beside the locked limits, `make signoff-lp` gave **SIGNOFF OPEN** (30
-checks passed, the power goal open in `tb/pending`) with every own check
-passing, `signoff run signoff/chest_lp.toml --release` on the same build
-gave **SIGNOFF FAIL**, because the release bars allow no open item and the
-power goal is one, and `make release-check` on the same clone passed, so
-releases 1.2 and 1.3 are unchanged. The four earlier sign-off targets were
-not run again; the release check stands for them. The record is
-[runs/15_release_2_0.rst](runs/15_release_2_0.rst).
-
-The figures below are from run 38, the whole sign-off `signoff run
-signoff/chest_lp.toml --record` and the own checks on the code of commit
-`4418e5f`; the release build of run 39 at `a40a4b1` gave the same final DEF
-byte for byte and the same figures.
-
-| Target | Aim | Run 38 | State |
-|---|---|---|---|
-| Power on the workload at TT | at most 90.0 mW | 98.89 mW (release 1.3's compact block: 99.54 mW) | **open**: the SRAMs draw 69.48 mW of it, which only an RTL change can cut |
-| Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +26.5 ps at SS | met |
-| Hold | at SS, and at least +10.0 ps at FF, ports included | +10.95 ps at FF, +31.3 ps at SS | met |
-| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | +1.2 ps at SS, -1.0 ps at TT, -2.3 ps at FF (`make arrival-check`) | met |
-| Port registers | within 30 ps of the mean clock arrival | 11.4 ps at SS, 14.2 at TT, 16.4 at FF | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least hold at FF +13.6 ps (scan inputs) | met |
-| Interpolation of one slot | at most 30,720 cycles | 21,708 cycles | met |
-| Covariance of one DMRS symbol | at most 43,868 cycles | 15,741 cycles | met |
-| SLVT share | at most 35% of cells | 12.2% | met |
-| Cells | at most 98,000 | 54,438 placed | met |
-| Layers | signals on M1 to M7, no routing violation | 0 violations | met |
-| Static drop | at most 2.0% per rail (the specification's 3%) | VDD 1.08%, VSS 0.81% | met, estimate |
-| DRC | no class of error beyond a stock block's, and two more draws | 0 judged markers on 111 of 552 windows; seeds 2 and 3 clean, 111 windows each | met, sampled |
-| Pins, outline, M8, M9, V7, V8 | release 1.3's compact block | unchanged (frozen check); LEF equal byte for byte | met |
-| Spares | release 1.2's plan | 31 clusters, 496 cells (0.91%), every row position within 29.2 um of each kind, 60 `clk` flops on ungated leaves and 2 `pclk` flops | met |
-| Releases 1.2 and 1.3 | unchanged | `make release-check` passed on this tree's rebuild | met |
-| Verification of version 2 | 90% lines and branches, 85% and 70% of mutants | 100% and 100%, 30 of 30 and 19 of 20 | met |
-
-What is closed: every target but power, at sign-off and in every own check
-(floorplan, scan flush through all 17 chains, four-state check, SLVT, spare
-report, slack report, views check, arrival check and release check). What
-is open: the power aim. Three different attempts (runs 33 to 35) took the
-standard cells from 30.07 mW to about 29.4 mW, while the aim needs
-20.5 mW: the SRAMs' clock pins draw 3.3 mW each in every cycle, and with the
-35 mW that the specification states for them they take 69.48 mW that no
-layout or synthesis setting can change. Gating the SRAMs' clocks with their
-chip enables would save about 29 mW, and is listed in the plan for a later
-spin that may change the RTL.
-
-Weaknesses of the spin:
-
-- The inferred gates save little on the workload: only 384 of the 2,243
-  gated registers idle in most cycles.
-- Sign-off's RTL check rested about 700 of 32,484 compare points on random
-  cycles, not on a proof, as in releases 1.2 and 1.3.
-- The clock tree's arrival moves with the tree builder's levels by up to
-  35 ps between settings; the balance at the root and the arrival check hold
-  it, and the check must be run after any change of the spin's layout.
-- The `pclk` arrival is 0.8 to 0.9 ps earlier than release 1.3's.
-
-CI on a clean clone of `c13dc30` with an empty HOME, alone on the machine,
-passed its 14 steps in 7 min 25 s. CI runs the benches of versions
-1 and 2 and takes the spin through synthesis, placement, equivalence,
-early, floorplan, spare and bench checks. The mutants and coverage of
-versions 1 and 2, and the base outlines' placement steps, run in the whole
-sign-offs (`make signoff`, `make signoff-compact`, `make signoff-eco`,
-`make signoff-compact-eco` and `make signoff-lp`).
+Release 2.0 is commit `a40a4b1`: the low-power spin of the compact block,
+interface version 2 as release 1.3's patches make it, synthesized with 47
+inferred clock gates and laid out in release 1.3's compact die, pins, macro
+places and grid (its LEF byte for byte release 1.3's compact LEF). It is
+**not signed off**: from a clean clone, `make signoff-lp` gave SIGNOFF OPEN
+with every own check passing and `--release` SIGNOFF FAIL, because its
+power, 98.89 mW against its aim of 90.0 mW, stood open; the ten SRAMs drew
+69.48 mW of it, which only the RTL change of release 2.1 could cut. Every
+other target was met (setup +26.5 ps at SS, hold +10.95 ps at FF, run 38).
+Record [runs/15_release_2_0.rst](runs/15_release_2_0.rst), derivation in
+[runs/14_low_power_spin.rst](runs/14_low_power_spin.rst). To build it,
+clone `a40a4b1` and run `make signoff-lp` there; main's `chest_lp` is
+release 2.1.
 
 ## Release 1.3
 
