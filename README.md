@@ -153,9 +153,9 @@ PASS (record [runs/05_release.rst](runs/05_release.rst)).
 times them alone and reads them back. The views of release 1.3 are those of
 the fixed layout, which `make mfix` writes into `build/mfix/views/` (check
 them with `make views-check LAYOUT_BUILD=build/mfix`); its `chest.lef` is
-byte for byte release 1.2's. The views of release 2.0 are written by `make
-lp` into `build/lp/views/`, and its `chest.lef` is byte for byte release
-1.3's compact one. [doc/integration.rst](doc/integration.rst)
+byte for byte release 1.2's. The views of release 2.1 (as of 2.0 at its
+commit) are written by `make lp` into `build/lp/views/`, and its
+`chest.lef` is byte for byte release 1.3's compact one. [doc/integration.rst](doc/integration.rst)
 gives what each holds and what the SoC needs to place four instances.
 
 | File | Contents |
@@ -208,9 +208,12 @@ SIGNOFF PASS signs the block off.
 | `make signoff-eco`, `make signoff-compact-eco` | The base, the fix, the whole sign-off of `signoff/chest_eco.toml` or `signoff/chest_compact_eco.toml` and the own checks, from a clean checkout |
 | `make congestion-map`, `make drop-map` | The congestion map of the global route, and the drop map of a sign-off's ir check |
 | `make release-build`, `make release-check` | Releases 1.2's and 1.3's files, built, and compared with their reference checksums |
+| `make lp-sources` | The spin's copies of the RTL, bench and model, version 2 with the power patch, and their design file in `build/v2lp/` |
 | `make lp-synth`, `make lp-place`, `make lp` | The low-power spin's synthesis, placement, and layout to GDS and views, in `build/lp/` |
-| `make lp-equiv-placed` | Equivalence of the spin's placed netlist with version 2's RTL |
-| `make arrival-check OUTLINE=compact LAYOUT_BUILD=build/lp` | The spin's mean clock arrival at SS, TT and FF against release 1.3's compact layout |
+| `make lp-equiv-placed` | Equivalence of the spin's placed netlist with its patched RTL |
+| `make arrival-check OUTLINE=compact LAYOUT_BUILD=build/lp` | The spin's mean clock arrival at SS, TT and FF against release 1.3's compact layout, and each SRAM clock pin against release 2.0's |
+| `make busy-proof` | The proof that the covariance engine's one surviving mutant is redundant |
+| `make lp-gates-only`, `make lp-gates-only-power` | The spin with the SRAM gates alone, in `build/lp_gates/`, and sign-off's power figure on it |
 | `make signoff-lp` | Releases 1.2 and 1.3 and the spin, the whole sign-off of `signoff/chest_lp.toml` and the own checks, from a clean checkout |
 
 `build/` is a working folder and is never committed. The test command is
