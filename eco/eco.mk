@@ -36,6 +36,38 @@ $(V2_SYNTH): $(RTL_FILES) eco/rtl.patch tools/synth.tcl $(SDC_FILE) | $(V2_DIR)/
 
 .PHONY: v2-synth
 
+# Start and status fix (releases 1.4 and 2.2)
+#
+# The patches in eco/start/ make a start that waits for a held slot or
+# symbol take effect when a TUSER beat ends that unit, and let the APB status
+# synchronizers follow the core reset alone. They go on top of version 2 in
+# the copies under $(FIX_DIR), the reference of the wide outline's fix in
+# metal, and on top of the power patches in the spin's copies. Release 1.3's
+# copies under $(V2_DIR) read none of them.
+START_RTL_PATCH = eco/start/rtl.patch
+START_PATCHES = $(START_RTL_PATCH) $(wildcard eco/start/bench.patch)
+START_RUNS = $(wildcard eco/start/bench_runs.txt)
+FIX_DIR = build/v2fix
+FIX_SYNTH = $(FIX_DIR)/synth/$(TOP).v
+
+fix-sources: $(FIX_DIR)/design.json
+
+$(FIX_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(START_PATCHES) $(START_RUNS) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "fix: patching copies of the RTL, bench and model in $(FIX_DIR)"
+	rm -rf $(FIX_DIR)/rtl $(FIX_DIR)/tb $(FIX_DIR)/model
+	mkdir -p $(FIX_DIR)
+	cp -r rtl tb model $(FIX_DIR)/
+	set -e; for p in $(V2_PATCHES) $(START_PATCHES); do echo "fix: $$p"; patch -s -p1 -d $(FIX_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(FIX_DIR) \
+	    $(foreach runs,$(wildcard eco/bench_runs.txt) $(START_RUNS),--runs $(runs)) --out $@
+
+fix-synth: $(FIX_SYNTH)
+
+$(FIX_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(START_RTL_PATCH) tools/synth.tcl $(SDC_FILE) | $(FIX_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(FIX_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(FIX_DIR)/synth
+
+.PHONY: fix-sources fix-synth
+
 # Hold the base layouts to release 1.2's files
 BASE_SUMS = eco/base_checksums.txt
 BASE_BUILD = $(if $(filter wide,$(OUTLINE)),build,build/$(OUTLINE))

@@ -4,7 +4,7 @@
 Reads the frozen design file (interface version 1) and writes a copy whose
 RTL, bench and model are the patched copies under the version 2 folder.
 Every other entry (clocks, resets, cases, runs, specification) is kept, and
-the runs listed in --runs are appended to the bench's runs.
+the runs listed in each --runs file are appended to the bench's runs.
 """
 import argparse
 import json
@@ -16,7 +16,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", required=True, help="the frozen design file")
     parser.add_argument("--dir", required=True, help="folder of the patched copies, relative to the project root")
-    parser.add_argument("--runs", help="file of the bench runs that version 2 adds, one plusargs line each")
+    parser.add_argument("--runs", action="append", default=[],
+                        help="file of bench runs to add, one plusargs line each; may be given more than once")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -33,8 +34,8 @@ def main():
     if design.get("model"):
         design["model"] = moved(design["model"])
     runs = []
-    if args.runs:
-        for line in open(args.runs):
+    for path in args.runs:
+        for line in open(path):
             line = line.split("#", 1)[0].strip()
             if line:
                 runs.append(line)
