@@ -153,3 +153,29 @@ signoff-compact-eco:
 	$(call signoff_eco_recipe,compact,signoff/chest_compact_eco.toml,build/compact/mfix)
 
 .PHONY: mask-report signoff-eco signoff-compact-eco
+
+# Start and status fix on the routed layouts (releases 1.4 and 2.2): add its
+# gates beside the registers that they feed, take a spare flop for the new
+# register, route the touched nets, and run the ECO and finish stages on the
+# result. Each outline's fix goes on release 1.3's layout, and lp/lp.mk puts
+# it on the spin's.
+SFIX_BASE ?= $(MFIX_BUILD)
+SFIX_BUILD ?= $(BASE_BUILD)/sfix
+SFIX_MAP = $(SFIX_BUILD)/map
+SFIX_LAYOUT ?= OUTLINE=$(OUTLINE)
+
+sfix: $(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb
+	$(MAKE) $(SFIX_LAYOUT) LAYOUT_BUILD=$(SFIX_BUILD) -o $(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb finish views
+
+$(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb: $(SFIX_BASE)/final/$(LAYOUT_DESIGN).odb scripts/start_eco.py scripts/logic_sim.py \
+        scripts/netlist.py flow/sfix.tcl $(MFIX_SCRIPTS) $(LAYOUT_SDCS)
+	rm -rf $(SFIX_BUILD)
+	mkdir -p $(SFIX_MAP) $(SFIX_BUILD)/route
+	python3 scripts/start_eco.py --netlist $(SFIX_BASE)/final/$(LAYOUT_DESIGN).v --def $(SFIX_BASE)/final/$(LAYOUT_DESIGN).def \
+	    --lib $(MFIX_LIBS) --tcl $(SFIX_MAP)/connect.tcl --record $(SFIX_MAP)/mapping.tsv \
+	    | tee $(SFIX_MAP)/start_eco.log
+	@grep -q "^start_eco: PASS" $(SFIX_MAP)/start_eco.log
+	LAYOUT_BUILD=$(SFIX_BUILD) SFIX_BASE=$(SFIX_BASE) SFIX_CONNECT=$(SFIX_MAP)/connect.tcl \
+	    $(call run_stage,flow/sfix.tcl,$(SFIX_BUILD)/route/sfix.log)
+
+.PHONY: sfix

@@ -11,29 +11,27 @@ LP_SYNTH = $(LP_SYNTH_DIR)/$(TOP).v
 
 include lp/synth.mk
 
-# Sources of the spin (release 2.2): interface version 2 with the power
-# patches and the start and status fix on top. The copies of the RTL, bench
-# and model under $(LP_SRC_DIR) take version 2's patches, $(LP_PATCHES) and
-# $(START_PATCHES) in that order, and the spin's design file names them. The
-# version 2 fixes and the base builds read none of it.
+# Sources of the spin (release 2.1): interface version 2 with the power patch
+# on top. The copies of the RTL, bench and model under $(LP_SRC_DIR) take
+# version 2's patches and then $(LP_PATCHES), and the spin's design file names
+# them. The version 2 fixes and the base builds read none of it.
 LP_SRC_DIR = build/v2lp
 
 lp-sources: $(LP_SRC_DIR)/design.json
 
-$(LP_SRC_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES) $(START_RUNS) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+$(LP_SRC_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(LP_PATCHES) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
 	@echo "lp: patching copies of the RTL, bench and model in $(LP_SRC_DIR)"
 	rm -rf $(LP_SRC_DIR)/rtl $(LP_SRC_DIR)/tb $(LP_SRC_DIR)/model
 	mkdir -p $(LP_SRC_DIR)
 	cp -r rtl tb model $(LP_SRC_DIR)/
-	set -e; for p in $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES); do echo "lp: $$p"; patch -s -p1 -d $(LP_SRC_DIR) --no-backup-if-mismatch < $$p; done
-	python3 scripts/v2_design.py --design design.json --dir $(LP_SRC_DIR) \
-	    $(foreach runs,$(wildcard eco/bench_runs.txt) $(START_RUNS),--runs $(runs)) --out $@
+	set -e; for p in $(V2_PATCHES) $(LP_PATCHES); do echo "lp: $$p"; patch -s -p1 -d $(LP_SRC_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(LP_SRC_DIR) $(if $(wildcard eco/bench_runs.txt),--runs eco/bench_runs.txt) --out $@
 
 .PHONY: lp-sources
 
 lp-synth: $(LP_SYNTH)
 
-$(LP_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(LP_PATCHES) $(START_RTL_PATCH) tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(LP_SRC_DIR)/design.json
+$(LP_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(LP_PATCHES) tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(LP_SRC_DIR)/design.json
 	$(MAKE) synth RTL_FILES="$(addprefix $(LP_SRC_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LP_SYNTH_DIR) \
 	    SYNTH_HOOK=tools/synth_lp.tcl SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LP_GATE_MAX_BITS) \
 	    SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(LP_POWER_WEIGHT)
@@ -93,6 +91,39 @@ signoff-lp:
 	exit $$status
 
 .PHONY: lp-place lp lp-equiv-placed signoff-lp
+
+# Sources of release 2.2: the spin's with the start and status fix on top, the
+# reference of the spin's fix in metal. Its netlist is synthesized with the
+# spin's settings and is not laid out.
+LPFIX_DIR = build/v2lpfix
+LPFIX_SYNTH = $(LPFIX_DIR)/synth/$(TOP).v
+
+lpfix-sources: $(LPFIX_DIR)/design.json
+
+$(LPFIX_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES) $(START_RUNS) $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "lp: patching copies of the RTL, bench and model in $(LPFIX_DIR)"
+	rm -rf $(LPFIX_DIR)/rtl $(LPFIX_DIR)/tb $(LPFIX_DIR)/model
+	mkdir -p $(LPFIX_DIR)
+	cp -r rtl tb model $(LPFIX_DIR)/
+	set -e; for p in $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES); do echo "lp: $$p"; patch -s -p1 -d $(LPFIX_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(LPFIX_DIR) \
+	    $(foreach runs,$(wildcard eco/bench_runs.txt) $(START_RUNS),--runs $(runs)) --out $@
+
+lpfix-synth: $(LPFIX_SYNTH)
+
+$(LPFIX_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(LP_PATCHES) $(START_RTL_PATCH) tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(LPFIX_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(LPFIX_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LPFIX_DIR)/synth \
+	    SYNTH_HOOK=tools/synth_lp.tcl SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LP_GATE_MAX_BITS) \
+	    SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(LP_POWER_WEIGHT)
+
+# Put the start and status fix on the spin's routed layout
+LPFIX_BUILD = build/lp_sfix
+
+lp-sfix:
+	$(MAKE) OUTLINE=compact SFIX_BASE=$(LP_DIR) SFIX_BUILD=$(LPFIX_BUILD) \
+	    SFIX_LAYOUT="OUTLINE=compact LAYOUT_NETLIST=$(LP_NETLIST) SLACK_MACRO_GATES=10" sfix
+
+.PHONY: lpfix-sources lpfix-synth lp-sfix
 
 # Measurement build of the power patch's first part alone: the gated SRAM
 # clocks, with the anchor write data register loading every cycle as in

@@ -1,9 +1,9 @@
-# Tubesnout-CHEST sign-off configuration: release 2.2, the low-power spin
-# Interface version 2 with the power patches (gated SRAM clocks, held anchor
-# write data) and the start and status fix, in the compact outline's die,
-# pins and power grid, synthesized with inferred clock gates and laid out
-# anew. The limits are the compact outline's. The design file names the
-# patched RTL, bench and model, which make writes under build/v2lp.
+# Tubesnout-CHEST sign-off configuration: release 2.1, the low-power spin
+# Interface version 2 with the power patch (gated SRAM clocks) in the compact
+# outline's die, pins and power grid, synthesized with inferred clock gates
+# and laid out anew. The limits are the compact outline's. The design file
+# names the patched RTL, the version 2 bench and model, which make writes
+# under build/v2lp.
 
 include = "signoff/chest_compact.limits.toml"
 design = "build/v2lp/design.json"

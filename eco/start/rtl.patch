@@ -8,50 +8,58 @@
  
      reg write_valid;
      reg [9:0] write_index;
-@@ -50,13 +51,14 @@
-     wire slot_beat;
-     wire slot_complete;
-     wire stream_error;
-+    wire open_held;
-     wire next_is_final;
- 
-     // Apply restart ahead of the beat in the same cycle
-     // A slot opened in the first cycle of hold_new, while ready still
-     // showed the earlier decision, stays open and takes the new RB count.
-     // Its first two beats never depend on N, so nothing is lost.
--    assign ingest_state = (restart & ~state[0]) ? HUNT : state;
-+    assign ingest_state = (restart & ~state[0]) ? (opened ? IN : HUNT) : state;
- 
-     // Classify the accepted beat
-     assign accept = s_anchor_tvalid & ready;
-@@ -72,11 +74,15 @@
+@@ -72,20 +73,32 @@
      // Find the beat before the final one
      assign next_is_final = (beat_index == {slot_last_rb, 2'b10});
  
-+    // A first beat that ends a held slot opens the next one, which waits out of IN, and so
-+    // not busy, until the path has adopted and then takes its further beats under the new N.
-+    assign open_held = open_slot & ~s_anchor_tlast & hold_new & (ingest_state == IN);
++    // Park a slot that a TUSER beat opened while a start waits
++    // The slot waits out of IN, so not busy, until the path has adopted, and the restart
++    // then resumes it under the new N. As in the residual buffer, the terms only change
++    // state bit 0 and close ready, so that the change can be made from spare gates.
++    wire park = open_slot & ~s_anchor_tlast & hold_new & (ingest_state == IN);
++    wire resume = restart & ~state[0] & opened;
++    reg [1:0] state_step;
++
++    always @(*) begin
++        state_next = {state_step[1], (state_step[0] & ~park) | resume};
++    end
 +
      // Pick next ingest state
      always @(*) begin
-         state_next = ingest_state;
+-        state_next = ingest_state;
++        state_step = ingest_state;
          if (open_slot)
 -            state_next = s_anchor_tlast ? HUNT : IN;
-+            state_next = (s_anchor_tlast | open_held) ? HUNT : IN;
++            state_step = s_anchor_tlast ? HUNT : IN;
          else if (slot_beat) begin
              if (s_anchor_tlast ^ final_beat)
-                 state_next = HUNT;
-@@ -95,8 +101,10 @@
+-                state_next = HUNT;
++                state_step = HUNT;
+             else if (final_beat)
+-                state_next = PASS;
++                state_step = PASS;
+         end else if (accept && ingest_state == EXPECT)
+-            state_next = HUNT;
++            state_step = HUNT;
+         else if (ingest_state == PASS && pass_done)
+-            state_next = EXPECT;
++            state_step = EXPECT;
+     end
+ 
+     // Update ingest state and ready
+@@ -95,9 +108,11 @@
              ready <= 1'b0;
              error_pulse <= 1'b0;
              pass_start_pulse <= 1'b0;
 +            opened <= 1'b0;
          end else begin
              state <= state_next;
-+            opened <= open_held | (opened & ~restart);
-             ready <= armed & ((state_next == IN) | (~state_next[0] & ~hold_new));
+-            ready <= armed & ((state_next == IN) | (~state_next[0] & ~hold_new));
++            opened <= park | (opened & ~restart);
++            ready <= armed & ((state_step == IN) | (~state_step[0] & ~hold_new)) & ~park;
              error_pulse <= stream_error;
              pass_start_pulse <= slot_complete;
+         end
 --- a/rtl/apb_regs.v
 +++ b/rtl/apb_regs.v
 @@ -50,10 +50,12 @@
@@ -127,23 +135,47 @@
  
      reg [1:0] state;
      reg [4:0] beat;
-@@ -64,14 +65,18 @@
-     // Next ingest state
-     reg [1:0] state_next;
+@@ -62,20 +63,28 @@
+     wire symbol_done = group_done & (group == last_group);
  
-+    // A first beat that ends a held symbol waits in OPENED, which is not busy, until the
-+    // path has adopted, so that the new symbol runs under the new configuration.
+     // Next ingest state
+-    reg [1:0] state_next;
++    reg [1:0] state_step;
+ 
      always @(*) begin
-         state_next = state;
+-        state_next = state;
++        state_step = state;
          if (restart)
 -            state_next = HUNT;
-+            state_next = (state == OPENED) ? INSIDE : HUNT;
++            state_step = HUNT;
          else if (last_error | expect_error)
-             state_next = HUNT;
+-            state_next = HUNT;
++            state_step = HUNT;
          else if (symbol_done)
-             state_next = EXPECT;
-+        else if (user_error & hold_new)
-+            state_next = OPENED;
+-            state_next = EXPECT;
++            state_step = EXPECT;
          else if (write_beat)
-             state_next = INSIDE;
+-            state_next = INSIDE;
++            state_step = INSIDE;
      end
+ 
++    // Park a symbol that a TUSER beat opened while a start waits
++    // OPENED is not busy, so the path adopts, and the restart then resumes the symbol
++    // under the new configuration. Both terms only set state bits, and ready opens a
++    // cycle after the restart, so that the change can be made from spare gates.
++    wire park = user_error & ~last_error & hold_new & ~restart;
++    wire resume = restart & (state == OPENED);
++    wire [1:0] state_next = state_step | {park, resume};
++
+     // Buffer occupancy after this cycle
+     wire fill_next = fill_buffer ^ group_done;
+     reg [1:0] full_next;
+@@ -124,7 +133,7 @@
+             end
+ 
+             // Stall when the fill buffer is taken, and keep new symbols out while held
+-            ready <= armed & ~full_next[fill_next] & ~(hold_new & (state_next != INSIDE));
++            ready <= armed & ~full_next[fill_next] & ~(hold_new & (state_step != INSIDE)) & ~park;
+         end
+     end
+ 
