@@ -1,0 +1,2 @@
++test=held_start
++test=apb_reset_status
