@@ -28,9 +28,9 @@ step model python3 model/test_model.py
 step cases bash -c "rm -rf build/ci/cases && python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst build/ci/cases tests/cases"
 
 # Run the bench of version 1
-# The mutants and coverage of versions 1 and 2 moved to the whole sign-offs
-# (make signoff, make signoff-eco and make signoff-lp), because their inputs
-# are locked and they took about 6 minutes here.
+# The mutants and coverage of versions 1 and 2 and of release 2.1 run in the
+# whole sign-offs (make signoff, make signoff-eco and make signoff-lp). Those
+# of the delivered RTL, releases 1.4 and 2.2, run here.
 step function signoff run signoff/chest.toml --only lock,design,bench --out build/signoff/ci_function
 
 # Patch the copies of interface version 2 and run its bench under both fixed
@@ -40,7 +40,12 @@ step v2-model python3 build/v2/model/test_model.py
 step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench --out build/signoff/ci_v2_function
 step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,design,bench --out build/signoff/ci_v2_compact_function
 
-# Patch the spin's copies: version 2 with the power patch
+# Patch the copies of release 1.4: version 2 with the start and status fix,
+# and run its bench, mutants and coverage
+step fix-sources make fix-sources
+step fix-function signoff run signoff/chest_fix.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_fix_function
+
+# Patch the spin's copies: version 2 with the power patches
 step lp-sources make lp-sources
 
 # Take the spin through placement
@@ -59,11 +64,16 @@ step lp-early signoff run signoff/chest_lp.toml --early build/lp/place/chest.def
 step lp-floorplan make check-floorplan OUTLINE=compact LAYOUT_BUILD=build/lp
 step lp-spares make spare-report OUTLINE=compact LAYOUT_BUILD=build/lp
 
-# Prove the engine's one surviving mutant equivalent on the spin's RTL
-step busy-proof make busy-proof BUSY_RTL=build/v2lp/rtl
-
 # Run the version 2 bench on the spin's patched RTL under its configuration
 step lp-function signoff run signoff/chest_lp.toml --only lock,design,bench --out build/signoff/ci_lp_function
+
+# Patch the copies of release 2.2: the spin's with the start and status fix,
+# and run its bench, mutants and coverage
+step lpfix-sources make lpfix-sources
+step lpfix-function signoff run signoff/chest_lp_fix.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_lpfix_function
+
+# Prove the engine's surviving mutant equivalent on the delivered RTL
+step busy-proof make busy-proof BUSY_RTL=build/v2lpfix/rtl
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
