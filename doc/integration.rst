@@ -182,7 +182,11 @@ Register programming
 5. Stream anchors and residuals, each slot and symbol starting with TUSER.
 
 A new start can be written while traffic runs. Each path takes the new values
-at its next slot or symbol boundary, and the stored estimates start again.
+at its next slot or symbol boundary, and the stored estimates start again. A
+slot or symbol that begins within four ``clk`` cycles of the take can run under
+either configuration, and one that begins earlier runs under the old one. To
+change N without losing a slot or symbol, hold each stream at a boundary from
+the start write until PENDING reads 0.
 
 Power
 -----

@@ -242,7 +242,9 @@ leaves K unchanged. Bits in bytes that ``pstrb`` does not enable are not
 looked at. Any other write to K is accepted: with ``pstrb[0]`` it sets K to
 ``pwdata`` bits 2:0, and without it it leaves K as it is. A write to RB_COUNT of
 0 or of more than 256 is refused with PSLVERR and leaves the register
-unchanged. Writes to INFO, and writes to STATUS other than the clear of
+unchanged. The value checked is the word that the write leaves: the bytes that
+``pstrb`` enables from ``pwdata``, the others from RB_COUNT (bits 31:9 read 0).
+Writes to INFO, and writes to STATUS other than the clear of
 ACCESS_ERR below, are ignored. A write to STATUS or INFO never gets PSLVERR. An
 access to any other address, read or write, gets PSLVERR, and a read there
 returns 0. Unused bits read 0.
@@ -256,13 +258,16 @@ Bit  Name          Meaning
                    handshake. Set by the accepted start write itself.
 1    CORE_READY    The core is out of reset.
 2    ARMED         The core has taken a start since its last reset.
-3    SLOT_BUSY     The anchor path holds part or all of a slot.
-4    SYMBOL_BUSY   The covariance path holds part of a symbol.
+3    SLOT_BUSY     The anchor path holds a slot, from the slot's first beat
+                   until its pass is over.
+4    SYMBOL_BUSY   The covariance path holds a symbol, from the symbol's first
+                   beat until its last group has been handed to the output
+                   stage.
 5    START_LOST    A core reset cleared a pending start. Cleared by the next
                    accepted start.
-8    ANCHOR_ERR    An anchor stream error (see Stream errors) since the last
-                   start took effect.
-9    RESID_ERR     A residual stream error since the last start took effect.
+8    ANCHOR_ERR    An anchor stream error (see Stream errors) since the core
+                   last took a start.
+9    RESID_ERR     A residual stream error since the core last took a start.
 10   ACCESS_ERR    An access has completed with PSLVERR since the bit was
                    last cleared. Write 1 to clear it (see below).
 ==== ============= ==========================================================
@@ -298,7 +303,11 @@ INFO bits 15:8               1                       2
 ============================ ======================= =========================
 
 Everything else in this document holds for both versions. Release 1.3 has
-version 2 by a change in metal layers only on release 1.2's layouts.
+version 2 by a change in metal layers only on release 1.2's layouts. Releases
+1.4 and 2.2 add the start and status fix: a start that waits for a held slot
+or symbol is adopted when a TUSER beat ends that unit (see Start), and STATUS
+reads the running core in the first access after an APB reset. Releases 1.3
+to 2.1 lack it.
 
 APB timing
 ~~~~~~~~~~
@@ -317,12 +326,12 @@ PSLVERR, and has no effect, while PENDING is 1 or CORE_READY is 0. An accepted
 start copies K and RB_COUNT, sets PENDING at once and clears START_LOST. A
 STATUS read in the access right after it reads PENDING as 1.
 
-The core takes the start a few ``clk`` cycles later and clears ANCHOR_ERR and
-RESID_ERR. Each path then adopts the new N and k on its own:
+The core takes the start within four ``clk`` cycles of the write and clears
+ANCHOR_ERR and RESID_ERR. Each path then adopts the new N and k on its own:
 
 - The anchor path adopts it at once if it holds no slot, and otherwise once the
-  pass of the slot that it holds has sent its last beat. Anchor beats are not
-  accepted meanwhile.
+  pass of the slot that it holds is over. Anchor beats are not accepted
+  meanwhile.
 - The covariance path adopts it at once if it holds no symbol, and otherwise
   once every group of the symbol that it holds has been processed and handed
   to the covariance output. Residual beats of a new symbol are not accepted
@@ -330,9 +339,18 @@ RESID_ERR. Each path then adopts the new N and k on its own:
   estimate, so the symbol in progress is still smoothed against its own
   history and the first new symbol sends S.
 
+A path that holds nothing adopts it within four ``clk`` cycles of the take. A
+beat that it takes before then is still judged under the old configuration,
+and an error there sets the bit again.
+
+A slot or symbol that ends in a stream error is no longer held. A TUSER beat
+that ends a held slot or symbol as an error begins the first one under the new
+configuration. The path takes that unit's further beats once it has adopted.
+
 The core is ARMED once both paths have adopted the configuration. PENDING then
-falls within a few ``pclk`` cycles. If a stream stops inside a slot or symbol,
-PENDING stays high until that slot or symbol is complete or the core is reset.
+falls within six ``pclk`` cycles. If a stream stops inside a slot or symbol,
+PENDING stays high until that slot or symbol is complete or ends in an error,
+or the core is reset.
 
 After a start, each input stream discards beats, with TREADY high, until a beat
 with TUSER high arrives. That beat begins the first slot or symbol. The same
@@ -351,9 +369,12 @@ The anchor path stores a slot of 4N beats. When the slot's last beat has been
 accepted, it runs an interpolation pass and sends the slot's 96N matrix beats.
 ``s_anchor_tready`` is low while a pass runs, so the next slot's anchors never
 overwrite one that a pass still needs. After the pass, the path accepts the
-next slot. With TREADY held high, a pass sends one beat per cycle, and a slot
-takes 4N cycles to store and 96N plus a few cycles to send (21,700 plus a few
-for N = 217, about 17.7 us).
+next slot. A pass is over once its last beat is in the output stage, which
+holds two beats, so ``s_anchor_tready`` can rise while up to two matrix beats
+still wait on ``m_matrix``. With TREADY held high, a pass sends one beat per
+cycle. The first matrix beat follows the slot's last anchor beat by 10 cycles,
+and the last matrix beat is taken 100N + 8 cycles after the first anchor beat
+(21,708 for N = 217, about 17.7 us).
 
 Covariance path
 ~~~~~~~~~~~~~~~
@@ -361,9 +382,11 @@ Covariance path
 The covariance path buffers two groups: one can be filled while the other is
 processed. ``s_resid_tready`` is low while both buffers are full. Processing a
 group takes 24 x ceil(36 / C) cycles whatever its size, and its eight covariance
-beats leave in order. With ``m_cov_tready`` held high, a symbol of 109 groups
-takes 109 x 24 x ceil(36 / C) cycles plus a few (23,544 at C = 4, about
-19.2 us). Back-pressure on ``m_cov`` holds the covariance lanes between
+beats leave in order. With ``m_cov_tready`` held high, a symbol of G groups
+takes G x 24 x ceil(36 / C) cycles plus 45 at C = 6 (40 at C = 5, 43 at
+C = 4, 42 at C = 3), from the edge that takes its first residual beat to the
+edge that takes its last covariance beat (15,741 for 109 groups at C = 6,
+about 12.8 us). Back-pressure on ``m_cov`` holds the covariance lanes between
 passes, and nothing is lost. A group is filled into one buffer while the other
 is read, so filling and reading never meet on one buffer. The read-modify-write of the stored estimates is done in
 group order, so a group always sees the value that the same group index wrote
@@ -407,7 +430,8 @@ Core reset alone (``rst_n``)
 
 The core drops every slot, group, pass and stored estimate. After the reset the core is not armed and needs a start. The
 APB registers keep their contents (ACCESS_ERR included), CORE_READY reads 0 while the core is in
-reset, and a start is refused meanwhile. A core reset that meets a pending
+reset, and a start is refused meanwhile. ANCHOR_ERR and RESID_ERR read 0 after
+it. A core reset that meets a pending
 start clears PENDING and sets START_LOST, and that start never takes effect.
 A core reset can never cause a start on its own.
 
@@ -417,8 +441,9 @@ APB reset alone (``presetn``)
 K, RB_COUNT, PENDING, START_LOST and ACCESS_ERR return to their reset values. The core
 keeps running with its active configuration and its traffic is not disturbed.
 A start whose handshake is in flight either takes effect whole, with the
-configuration that was written, or not at all. An APB reset can never cause a
-start on its own.
+configuration that was written, or not at all. A start written after the reset
+is taken once the core has adopted any start that the reset cut off. An APB
+reset can never cause a start on its own.
 
 Scan
 ----

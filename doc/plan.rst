@@ -256,8 +256,8 @@ router narrows such wires again. The registers at the ports must lie within
 30 ps of the mean arrival. The SRAM clock pins are taken off the clock before
 the register tree is built, and each is then hung on a buffer of its own, fed
 from a tree buffer near the SRAM whose arrival lies ahead of the registers'
-mean. That gives the SRAM inputs hold margin and costs the read path the same
-time. A small separate tree serves ``pclk`` near the APB registers.
+mean. That gives the SRAM inputs hold margin at the cost of their setup time,
+and gives the read path the same time. A small separate tree serves ``pclk`` near the APB registers.
 
 Routing
 -------
