@@ -120,6 +120,20 @@ module busy_term #(
     wire [6:0] ahead = (LANES * started + 72 - taken) % 36;
     wire [6:0] copy_left = copying ? LANES - copy_lane + put_valid : {6'd0, put_valid};
 
+    // Model ring entry 1, real 3 as its clock gate loads it. A mutant ties
+    // put_valid to 1 in that gate's enable, so the register also loads when no
+    // lane result is put, and the proof shows that such a load keeps the value.
+    wire slot_enable3 = u_path.u_smoother.slot_enable[3];
+    wire [31:0] odd_data = u_path.u_smoother.odd_data;
+    wire ring_load = put_valid & (tail == 4'd1) & slot_enable3;
+    wire mutant_load = (tail == 4'd1) & slot_enable3;
+    reg [31:0] ring_value;
+
+    always @(posedge clk) begin
+        if (ring_load)
+            ring_value <= odd_data;
+    end
+
     // Hold the reset in the first cycle
     reg first = 1'b1;
 
@@ -151,7 +165,10 @@ module busy_term #(
             for (offset = 0; offset < DEPTH; offset = offset + 1)
                 assert (closed[(head + offset) % DEPTH] == (offset < closed_words));
 
+            ring_gate: assert (!mutant_load | ring_load | (odd_data == ring_value));
+
             only_credits: cover (|stage_valid & !running & !stage1_valid & !done & !u_path.u_engine.busy_in);
+            idle_reload: cover (mutant_load & !ring_load);
         end
     end
 

@@ -4,8 +4,9 @@ BUSY_RTL ?= rtl
 BUSY_DIR = build/formal
 BUSY_TIMEOUT ?= 600
 
-# Prove the |stage_valid term of the engine's busy redundant, and reach a
-# state in which only the credits hold busy high
+# Prove the |stage_valid term of the engine's busy redundant, and that the
+# gate of ring entry 1, real 3 in the smoother loads only its own value when
+# no lane result is put, and reach a state of each
 busy-proof:
 	@mkdir -p $(BUSY_DIR)
 	@command -v sby > /dev/null || { echo "busy_proof: sby not found"; echo "busy_proof: FAIL"; exit 1; }
