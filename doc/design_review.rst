@@ -474,3 +474,60 @@ Findings 30 to 33 below are that review's. The runs are in
        69.6 mW. The duties are given against their ceilings at C = 6.
      - The power by unit of runs 47 and 48 against run 38 in
        ``runs/16_gated_sram_clocks.rst``
+
+Faults found after release 2.1
+------------------------------
+
+Findings 34 and 35 were found in RTL simulation of interface version 2, with
+and without the power patches, at C = 6 and C = 3. Both are in every release
+from 1.0 to 2.1. Findings 36 and 37 were found while their fix was laid out.
+The plan's section Start and status fix (releases 1.4 and 2.2) gives the fix,
+and the runs are in ``runs/18_start_fix.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 33 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34. A start waits for a held symbol (or slot), and the next TUSER
+       beat ends it as an error. The beat opened the new symbol under the
+       old N and k in the same state, so ``busy`` never fell between the
+       two, and a new N with fewer groups (or RBs) ends every later symbol
+       in an error again: PENDING stays 1 and STATUS reads 0x217, or an
+       anchor slot is lost.
+     - serious
+     - The beat is written as the new unit's first and the path parks in a
+       state that is not busy (OPENED, or the anchor store's new register
+       ``opened``) until it adopts. The restart then resumes the unit, and
+       ready opens a cycle later.
+     - ``held_start`` (a slot and a symbol held, each ended by the first
+       TUSER beat under N = 4), bit-exact
+   * - 35. The six status synchronizers of the APB registers were cleared by
+       the APB reset too, so the first access after it read CORE_READY and
+       ARMED as 0, and a start there got PSLVERR, though the core ran.
+     - minor
+     - The six follow the core reset alone. The acknowledge keeps both
+       resets, so PENDING still reads 0 after an APB reset.
+     - ``apb_reset_status`` (a STATUS read and a start across the end of
+       an APB reset, at two phases)
+   * - 36. Laid out anew, the spin met every target but its SRAM clock pins,
+       up to 11.6 ps from release 2.0's at FF, because the tree builder
+       gave a shallower tree on the new placement, whose taps could not give
+       the pins' ratio of FF to SS delay.
+     - serious
+     - The fix is an ECO on release 2.1's routed layout, which keeps its
+       placement and clock tree.
+     - Run 50 (the new layout) against run 54 (the ECO)
+   * - 37. On spare cells alone the new gates lie up to 81 um from the
+       anchor store's registers in the wide outline, whose nearer spares
+       release 1.3 took, and setup missed by 365 ps on the slot's next
+       state. The residual buffer's next state missed by 27 ps on the spin.
+     - serious
+     - The gates are added as new cells beside the registers they feed,
+       whose last gate is a single cell behind the late old next state. One
+       spare flop takes the new register, so it stays on its scan chain.
+     - Runs 51 to 53 (spares alone) against runs 54 to 56: setup met at
+       SS in each layout

@@ -926,3 +926,82 @@ the whole sign-off and every own check: setup +18.1 ps at SS, hold +10.7 ps
 at FF, the mean arrival -0.99, +1.91 and +3.14 ps from release 1.3's at SS,
 TT and FF, every SRAM clock pin within 4.49 ps of release 2.0's at SS and
 3.40 ps at FF, SLVT 12.7%, drop 0.78%.
+
+Start and status fix (releases 1.4 and 2.2)
+-------------------------------------------
+
+Releases 1.4 and 2.2 mend two faults of every earlier release (design
+review, findings 34 and 35): a start that waits for a held slot or symbol
+was never adopted when a TUSER beat ended that unit, and the first access
+after an APB reset read the core as in reset. Release 1.4 is the fix on
+release 1.3's layouts of both outlines, and release 2.2 the fix on release
+2.1's, each by an ECO on the routed database, so that the placement, clock
+tree, pins, grid and abstract stay as released. The runs are in
+``runs/18_start_fix.rst``.
+
+The patch
+~~~~~~~~~
+
+``eco/start/rtl.patch`` goes on top of version 2, and for the spin on top
+of the power patches, in copies under ``build/v2fix`` and
+``build/v2lpfix``. Release 1.3's and 2.1's copies do not read it. It writes
+the fix as terms on the old next state, so that the layouts keep every gate
+that computes it:
+
+- The residual buffer parks a symbol whose first beat ended a held one in a
+  fourth state, OPENED (both state bits set), which is not busy, so the
+  covariance path adopts. The restart turns OPENED into INSIDE, and the
+  symbol's further beats are counted under the new N.
+- The anchor store writes the same beat as the new slot's first, clears
+  state bit 0, which is its busy, and sets a new register, ``opened``. The
+  restart then sets bit 0 again.
+- Each path's ready closes with the parking beat and opens a cycle after
+  the restart that resumes the unit.
+- The six status synchronizers of the APB registers are cleared by the core
+  reset alone. The acknowledge keeps both resets.
+
+The interface's section Start states the rule.
+
+The ECO
+~~~~~~~
+
+``scripts/start_eco.py`` reads a layout's final netlist and DEF, and finds
+by their function on 4,096 random patterns the nets that the fix takes: each
+path's old next state and ready (the D nets of its registers), the stream
+inputs after their port buffers, the hold and restart registers, and the
+core reset in each domain. It writes the fix as 15 gates for the residual
+buffer and 17 for the anchor store, takes an existing net where one already
+computes a gate within 40 um, and places the rest as new cells at the
+registers that they feed. The last gate before each register is one cell
+(AND2, OR2, AO21 or AO22), because the old next state arrives late on the
+stream inputs' paths. The anchor store's new register is a free spare flop
+on an ungated ``clk`` leaf, so that it is already on a scan chain, and the
+status synchronizers' stages keep their gates, whose reset input moves to a
+net that carries the core reset. The script simulates the changed nets
+against the fix on the same patterns and writes the edits only if they
+match.
+
+``flow/sfix.tcl`` takes the fill out of the base's final database, makes
+the edits, legalizes the new cells, and routes the nets whose pins changed
+or moved. The flow's ECO and finish stages then run as on any routed
+database, so the fill, the GDS, the views and the timing come from the same
+scripts as the bases'. The spin's fix runs them without the spin's SRAM
+clock trim, whose choices the fix does not touch.
+
+Spare gates alone were tried first. The spares near the anchor store of
+the wide outline were taken by release 1.3, and the gates then spread over
+six clusters up to 81 um away (setup -365 ps); on the spin the added inverter
+and NOR2 behind the residual buffer's late next state cost 27 ps (design
+review, finding 37). A new layout of the spin met every target but the SRAM
+clock pins (finding 36).
+
+Sign-off
+~~~~~~~~
+
+``signoff/chest_fix.toml``, ``signoff/chest_compact_fix.toml`` and
+``signoff/chest_lp_fix.toml`` take the patched RTL's design file and netlist
+(not laid out) as 1.3's and 2.1's configurations did, and freeze the base's
+pins, outline and supply layers. Every target of the base's release stays,
+with the hold at FF of at least +10.0 ps and the drop of at most 2.0% per
+rail. ``make signoff-fix``, ``make signoff-compact-fix`` and ``make
+signoff-lp-fix`` rebuild each from a clean checkout and run the own checks.

@@ -178,4 +178,32 @@ $(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb: $(SFIX_BASE)/final/$(LAYOUT_DESIGN).od
 	LAYOUT_BUILD=$(SFIX_BUILD) SFIX_BASE=$(SFIX_BASE) SFIX_CONNECT=$(SFIX_MAP)/connect.tcl \
 	    $(call run_stage,flow/sfix.tcl,$(SFIX_BUILD)/route/sfix.log)
 
-.PHONY: sfix
+# Whole sign-off of an outline's start and status fix: release 1.3's layout
+# rebuilt on its base, which make mfix holds to release 1.2, the fix, the
+# sign-off command and the own checks. The floorplan check reads release
+# 1.2's placed DEF, which neither fix moves.
+SFIX_OWN_CHECKS = scan-flush xcheck util-vt spare-report slack-report views-check
+
+define signoff_fix_recipe
+	@echo "signoff: $(1) release 1.3 rebuilt and held, start and status fix, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) OUTLINE=$(1) finish
+	$(MAKE) v2-synth
+	$(MAKE) OUTLINE=$(1) mfix
+	$(MAKE) fix-sources
+	$(MAKE) fix-synth
+	$(MAKE) OUTLINE=$(1) sfix
+	status=0; \
+	signoff run $(2) || status=1; \
+	$(MAKE) OUTLINE=$(1) -k check-floorplan || status=1; \
+	$(MAKE) OUTLINE=$(1) LAYOUT_BUILD=$(3) -k $(SFIX_OWN_CHECKS) || status=1; \
+	exit $$status
+endef
+
+signoff-fix:
+	$(call signoff_fix_recipe,wide,signoff/chest_fix.toml,build/sfix)
+
+signoff-compact-fix:
+	$(call signoff_fix_recipe,compact,signoff/chest_compact_fix.toml,build/compact/sfix)
+
+.PHONY: sfix signoff-fix signoff-compact-fix

@@ -123,7 +123,37 @@ lp-sfix:
 	$(MAKE) OUTLINE=compact SFIX_BASE=$(LP_DIR) SFIX_BUILD=$(LPFIX_BUILD) \
 	    SFIX_LAYOUT="OUTLINE=compact LAYOUT_NETLIST=$(LP_NETLIST) SLACK_MACRO_GATES=10" sfix
 
-.PHONY: lpfix-sources lpfix-synth lp-sfix
+# Whole sign-off of release 2.2: releases 1.2 and 1.3 and the spin's release
+# 2.1 built beside each other, the fix on release 2.1, the sign-off command
+# and the own checks. The floorplan check reads release 2.1's placed DEF,
+# which the fix does not move.
+LPFIX_OWN_CHECKS = scan-flush xcheck util-vt spare-report slack-report views-check arrival-check busy-proof release-check
+
+signoff-lp-fix:
+	@echo "signoff: releases 1.2, 1.3 and 2.1, the start and status fix on 2.1, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) v2-sources
+	$(MAKE) lp-sources
+	$(MAKE) lpfix-sources
+	$(MAKE) OUTLINE=compact finish
+	mkdir -p $(LP_DIR)
+	$(MAKE) lp > $(LP_DIR)/lp.log 2>&1 & spin=$$!; \
+	$(MAKE) release-build > $(LP_DIR)/release_build.log 2>&1 & releases=$$!; \
+	$(MAKE) lpfix-synth > $(LP_DIR)/lpfix_synth.log 2>&1 & reference=$$!; \
+	status=0; \
+	wait $$spin || { echo "signoff: the spin's build failed, see $(LP_DIR)/lp.log"; status=1; }; \
+	wait $$releases || { echo "signoff: the build of releases 1.2 and 1.3 failed, see $(LP_DIR)/release_build.log"; status=1; }; \
+	wait $$reference || { echo "signoff: the fixed RTL's synthesis failed, see $(LP_DIR)/lpfix_synth.log"; status=1; }; \
+	exit $$status
+	$(MAKE) lp-sfix
+	status=0; \
+	signoff run signoff/chest_lp_fix.toml || status=1; \
+	$(MAKE) $(LP_LAYOUT) -k check-floorplan || status=1; \
+	$(MAKE) OUTLINE=compact LAYOUT_BUILD=$(LPFIX_BUILD) LAYOUT_NETLIST=$(LP_NETLIST) SLACK_MACRO_GATES=10 \
+	    BUSY_RTL=$(LPFIX_DIR)/rtl -k $(LPFIX_OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: lpfix-sources lpfix-synth lp-sfix signoff-lp-fix
 
 # Measurement build of the power patch's first part alone: the gated SRAM
 # clocks, with the anchor write data register loading every cycle as in
