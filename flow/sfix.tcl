@@ -24,7 +24,7 @@ proc pin_signatures {block} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+            lappend pins [list [$inst getId] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -52,6 +52,14 @@ proc mfix_net {name} {
         error "sfix: net $name exists already"
     }
     odb::dbNet_create $block $name
+}
+
+# Give a spare flop the name of the register that it becomes
+proc sfix_rename {old new} {
+    set inst [[ord::get_db_block] findInst $old]
+    if {$inst eq "NULL" || ![$inst rename $new]} {
+        error "sfix: cannot rename $old to $new"
+    }
 }
 
 # A spare that takes part in the fix becomes ordinary logic, which the ECO
@@ -95,8 +103,18 @@ foreach object [lsort -unique $sfix_untouched] {
 }
 global_connect
 
-# Settle the new cells into the rows beside their registers
+# Settle the new cells into the rows beside their registers, every other cell held
+set held {}
+foreach inst [$block getInsts] {
+    if {![string match sfix_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 global_route -end_incremental
 puts "sfix: $sfix_cells cells added and $sfix_connections connections made after [expr {[clock seconds] - $stage_start}] s"

@@ -50,46 +50,40 @@ STATUS_SOURCES = {
 }
 
 # The fix as gates, each (name, kind, inputs). An input is an anchor net or
-# another gate of the same path. The residual buffer parks a symbol in state
-# 3 (both bits set) and resumes it on the restart. The anchor store parks a
-# slot in state 0 with the new register opened set. The last gate before each
-# register is a single cell, because the old next state is late.
-RESID_GATES = [
-    ("stream_n", "nand2", ["tvalid", "tuser"]),
-    ("idle_n", "nand2", ["state1_n", "restart_n"]),
-    ("open_beat", "nor2", ["stream_n", "idle_n"]),
+# another gate of the same path. Each path parks a unit in HUNT with its new
+# flag register set, and resumes it in state 1 on the restart. The last gate
+# before each register is a single cell, because the old next state is late.
+# The two paths differ only in the park term: the residual buffer's also
+# needs no restart in the same cycle.
+PARK_GATES = {
+    "resid": [
+        ("stream_n", "nand2", ["tvalid", "tuser"]),
+        ("idle_n", "nand2", ["state1_n", "restart_n"]),
+        ("open_beat", "nor2", ["stream_n", "idle_n"]),
+    ],
+    "anchor": [
+        ("stream_n", "nand2", ["tvalid", "tuser"]),
+        ("state1", "inv", ["state1_n"]),
+        ("open_beat", "nor2", ["stream_n", "state1"]),
+    ],
+}
+FLAG_GATES = [
     ("taken", "nor2", ["tlast", "ready_n"]),
     ("held", "nor2", ["state0_n", "hold_n"]),
     ("held_n", "nand2", ["taken", "held"]),
     ("open_beat_n", "inv", ["open_beat"]),
     ("park", "nor2", ["open_beat_n", "held_n"]),
     ("park_n", "inv", ["park"]),
-    ("next1", "ao21", ["park", "reset", "step1"]),
-    ("ready_next", "and2", ["ready_step", "park_n"]),
-    ("restart_inside", "nor2", ["restart_n", "state0_n"]),
-    ("resume_n", "nand2", ["restart_inside", "reset"]),
-    ("resume", "nor2", ["state1_n", "resume_n"]),
-    ("next0", "or2", ["step0", "resume"]),
-]
-ANCHOR_GATES = [
-    ("stream_n", "nand2", ["tvalid", "tuser"]),
-    ("state1", "inv", ["state1_n"]),
-    ("open_beat", "nor2", ["stream_n", "state1"]),
-    ("taken", "nor2", ["tlast", "ready_n"]),
-    ("held", "nor2", ["state0_n", "hold_n"]),
-    ("held_n", "nand2", ["taken", "held"]),
-    ("open_beat_n", "inv", ["open_beat"]),
-    ("park", "nor2", ["open_beat_n", "held_n"]),
-    ("park_n", "inv", ["park"]),
-    ("resume_high", "nor2", ["restart_n", "opened_n"]),
-    ("resume_n", "nand2", ["resume_high", "state0_n"]),
-    ("resume", "inv", ["resume_n"]),
+    ("resume", "nor2", ["restart_n", "flag_n"]),
     ("next0", "ao22", ["step0", "park_n", "resume", "reset"]),
     ("ready_next", "and2", ["ready_step", "park_n"]),
     ("restart", "inv", ["restart_n"]),
-    ("kept", "nor2", ["opened_n", "restart"]),
-    ("opened_next", "ao22", ["park", "reset", "kept", "reset"]),
+    ("kept", "nor2", ["flag_n", "restart"]),
+    ("flag_next", "ao22", ["park", "reset", "kept", "reset"]),
 ]
+
+# The flag register of each path, as the RTL names it
+FLAGS = {"resid": "u_cov.u_resid.parked$_DFF_P_", "anchor": "u_anchor.opened$_DFF_P_"}
 
 # Cells of each kind, and their input pins in order
 OUTPUT = "Y"
@@ -299,7 +293,8 @@ def run(args):
 
     # Build each path's gates from its registers, stream inputs and reset
     expected = {}
-    for path_name, gates in (("resid", RESID_GATES), ("anchor", ANCHOR_GATES)):
+    renames = []
+    for path_name in ("resid", "anchor"):
         path = PATHS[path_name]
         flops = [path["state0"], path["state1"], path["ready"]]
         place = (sum(positions[inst][0] for inst in flops) / 3, sum(positions[inst][1] for inst in flops) / 3)
@@ -310,7 +305,6 @@ def run(args):
             "hold_n": netlist.pins[path["hold"]]["QN"],
             "restart_n": netlist.pins[path["restart"]]["QN"],
             "step0": netlist.pins[path["state0"]]["D"],
-            "step1": netlist.pins[path["state1"]]["D"],
             "ready_step": netlist.pins[path["ready"]]["D"],
         }
         for signal in ("tvalid", "tuser", "tlast"):
@@ -320,46 +314,38 @@ def run(args):
         for name in ("tvalid", "tuser", "tlast", "reset"):
             print("start_eco: %s: %-7s on %s, driven by %s" % (path_name, name, anchors[name], driver_of(logic, anchors[name])[0]))
 
-        old = {key: value(anchors[key]) for key in ("step0", "step1", "ready_step")}
-        state = {key: ~free[anchors[key + "_n"]] & mask for key in ("state0", "state1", "ready", "hold", "restart")}
+        # Take the free spare flop nearest the path on an ungated clk leaf for the flag
+        flops_clk = sorted(
+            (math.dist(spares[name], place), name) for name in free_spares
+            if clock_source(netlist, logic, netlist.pins[name].get("CLK", "")) == "clk")
+        if not flops_clk:
+            raise CheckError("no free spare flop on an ungated clk leaf for the %s path" % path_name)
+        distance, flop = flops_clk[0]
+        free_spares.discard(flop)
+        flag_n = netlist.pins[flop].get("QN")
+        if not flag_n or flag_n not in free:
+            raise CheckError("spare flop %s has no QN net" % flop)
+        anchors["flag_n"] = flag_n
+        renames.append((flop, FLAGS[path_name]))
+        print("start_eco: %s: flag %s on %s, %.1f um from the state registers, QN %s"
+              % (path_name, FLAGS[path_name], flop, distance, flag_n))
+
+        old = {key: value(anchors[key]) for key in ("step0", "ready_step")}
+        state = {key: ~free[anchors[key + "_n"]] & mask for key in ("state0", "state1", "ready", "hold", "restart", "flag")}
         stream = {key: value(anchors[key]) for key in ("tvalid", "tuser", "tlast")}
-        reset = reset_core
+        park = stream["tvalid"] & stream["tuser"] & ~stream["tlast"] & state["ready"] & state["state0"] \
+            & ~state["state1"] & state["hold"] & mask
         if path_name == "resid":
-            park = stream["tvalid"] & stream["tuser"] & ~stream["tlast"] & state["ready"] & state["state0"] \
-                & ~state["state1"] & state["hold"] & ~state["restart"] & mask
-            net_of = map_gates(path_name, gates, anchors, place)
-            resume = state["restart"] & state["state0"] & state["state1"]
-            expected[net_of["next1"]] = old["step1"] | (park & reset)
-            expected[net_of["next0"]] = old["step0"] | (resume & reset)
-            expected[net_of["ready_next"]] = old["ready_step"] & ~park & mask
-        else:
-            flops_clk = sorted(
-                (math.dist(spares[name], place), name) for name in free_spares
-                if clock_source(netlist, logic, netlist.pins[name].get("CLK", "")) == "clk")
-            if not flops_clk:
-                raise CheckError("no free spare flop on an ungated clk leaf")
-            flop = flops_clk[0][1]
-            free_spares.discard(flop)
-            opened_n = netlist.pins[flop].get("QN")
-            if not opened_n or opened_n not in free:
-                raise CheckError("spare flop %s has no QN net" % flop)
-            anchors["opened_n"] = opened_n
-            print("start_eco: anchor: opened on %s, %.1f um from the state registers, QN %s"
-                  % (flop, flops_clk[0][0], opened_n))
-            opened = ~free[opened_n] & mask
-            park = stream["tvalid"] & stream["tuser"] & ~stream["tlast"] & state["ready"] & state["state0"] \
-                & ~state["state1"] & state["hold"] & mask
-            net_of = map_gates(path_name, gates, anchors, place)
-            resume = state["restart"] & ~state["state0"] & opened & mask
-            expected[net_of["next0"]] = (old["step0"] & ~park) | (resume & reset)
-            expected[net_of["ready_next"]] = old["ready_step"] & ~park & mask
-            expected[net_of["opened_next"]] = reset & (park | (opened & ~state["restart"])) & mask
-            edits.append((flop, "D", net_of["opened_next"]))
-            records.append((path_name, "opened", "flop", flop, netlist.cells[flop], "spare", flops_clk[0][0], net_of["opened_next"]))
+            park &= ~state["restart"]
+        net_of = map_gates(path_name, PARK_GATES[path_name] + FLAG_GATES, anchors, place)
+        resume = state["restart"] & state["flag"]
+        expected[net_of["next0"]] = (old["step0"] & ~park) | (resume & reset_core)
+        expected[net_of["ready_next"]] = old["ready_step"] & ~park & mask
+        expected[net_of["flag_next"]] = reset_core & (park | (state["flag"] & ~state["restart"])) & mask
         edits.append((path["state0"], "D", net_of["next0"]))
         edits.append((path["ready"], "D", net_of["ready_next"]))
-        if path_name == "resid":
-            edits.append((path["state1"], "D", net_of["next1"]))
+        edits.append((flop, "D", net_of["flag_next"]))
+        records.append((path_name, "flag", "flop", flop, netlist.cells[flop], "spare", distance, net_of["flag_next"]))
 
     # Move the status synchronizers from the combined reset to the core reset
     status_active = ~(reset_apb & reset_core_apb) & mask
@@ -414,12 +400,14 @@ def run(args):
             handle.write("sfix_cell %s %s %.3f %.3f\n" % (tcl_name(cell), master, x, y))
         for inst, pin, net in edits:
             handle.write("mfix_connect %s %s %s\n" % (tcl_name(inst), pin, tcl_name(net)))
+        for flop, name in renames:
+            handle.write("sfix_rename %s %s\n" % (tcl_name(flop), tcl_name(name)))
     with open(args.record, "w") as handle:
         handle.write("path\tgate\tkind\tcell\tmaster\tsource\tdistance_um\tinputs\n")
         for record in records:
             handle.write("%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s\n" % record)
     kinds = Counter(record[4] for record in records if record[5] == "added")
-    print("start_eco: %d cells added (%s), 1 spare flop, %d connections, written to %s"
+    print("start_eco: %d cells added (%s), 2 spare flops, %d connections, written to %s"
           % (sum(kinds.values()), ", ".join("%d %s" % (count, kind) for kind, count in sorted(kinds.items())), len(edits), args.tcl))
     print("start_eco: PASS in %.0f s" % (time.time() - start))
     return 0

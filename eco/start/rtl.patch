@@ -13,11 +13,11 @@
      assign next_is_final = (beat_index == {slot_last_rb, 2'b10});
  
 +    // Park a slot that a TUSER beat opened while a start waits
-+    // The slot waits out of IN, so not busy, until the path has adopted, and the restart
-+    // then resumes it under the new N. As in the residual buffer, the terms only change
-+    // state bit 0 and close ready, so that the change can be made from spare gates.
++    // The slot waits in HUNT with opened set, so the path is not busy and adopts, and
++    // the restart resumes it in IN under the new N. As in the residual buffer, the
++    // terms only move state bit 0 and close ready.
 +    wire park = open_slot & ~s_anchor_tlast & hold_new & (ingest_state == IN);
-+    wire resume = restart & ~state[0] & opened;
++    wire resume = restart & opened;
 +    reg [1:0] state_step;
 +
 +    always @(*) begin
@@ -127,15 +127,15 @@
      );
 --- a/rtl/resid_buffer.v
 +++ b/rtl/resid_buffer.v
-@@ -25,6 +25,7 @@
-     localparam HUNT = 2'd0;
-     localparam INSIDE = 2'd1;
-     localparam EXPECT = 2'd2;
-+    localparam OPENED = 2'd3;
+@@ -37,6 +37,7 @@
+     reg [8:0] tags1;
+     reg ready;
+     reg error_pulse;
++    reg parked;
  
-     reg [1:0] state;
-     reg [4:0] beat;
-@@ -62,20 +63,28 @@
+     reg write_valid;
+     reg write_buffer;
+@@ -62,20 +63,29 @@
      wire symbol_done = group_done & (group == last_group);
  
      // Next ingest state
@@ -160,17 +160,29 @@
      end
  
 +    // Park a symbol that a TUSER beat opened while a start waits
-+    // OPENED is not busy, so the path adopts, and the restart then resumes the symbol
-+    // under the new configuration. Both terms only set state bits, and ready opens a
-+    // cycle after the restart, so that the change can be made from spare gates.
++    // The symbol waits in HUNT with parked set, so the path is not busy and adopts,
++    // and the restart resumes it in INSIDE under the new configuration. The terms
++    // only move state bit 0 and close ready, and the state keeps its three codes,
++    // so that the change can be made on a routed layout with a few cells.
 +    wire park = user_error & ~last_error & hold_new & ~restart;
-+    wire resume = restart & (state == OPENED);
-+    wire [1:0] state_next = state_step | {park, resume};
++    wire resume = restart & parked;
++    wire [1:0] state_next = {state_step[1], (state_step[0] & ~park) | resume};
 +
      // Buffer occupancy after this cycle
      wire fill_next = fill_buffer ^ group_done;
      reg [1:0] full_next;
-@@ -124,7 +133,7 @@
+@@ -102,8 +112,10 @@
+             full <= 2'b00;
+             ready <= 1'b0;
+             error_pulse <= 1'b0;
++            parked <= 1'b0;
+         end else begin
+             state <= state_next;
++            parked <= park | (parked & ~restart);
+             fill_buffer <= fill_next;
+             full <= full_next;
+             error_pulse <= beat_error;
+@@ -124,7 +136,7 @@
              end
  
              // Stall when the fill buffer is taken, and keep new symbols out while held
