@@ -480,7 +480,7 @@ Faults found after release 2.1
 
 Findings 34 and 35 were found in RTL simulation of interface version 2, with
 and without the power patches, at C = 6 and C = 3. Both are in every release
-from 1.0 to 2.1. Findings 36 and 37 were found while their fix was laid out.
+from 1.0 to 2.1. Findings 36 to 38 were found while their fix was laid out.
 The plan's section Start and status fix (releases 1.4 and 2.2) gives the fix,
 and the runs are in ``runs/18_start_fix.rst``.
 
@@ -499,8 +499,8 @@ and the runs are in ``runs/18_start_fix.rst``.
        in an error again: PENDING stays 1 and STATUS reads 0x217, or an
        anchor slot is lost.
      - serious
-     - The beat is written as the new unit's first and the path parks in a
-       state that is not busy (OPENED, or the anchor store's new register
+     - The beat is written as the new unit's first, and the path parks in
+       HUNT, which is not busy, with a new flag register set (``parked``,
        ``opened``) until it adopts. The restart then resumes the unit, and
        ready opens a cycle later.
      - ``held_start`` (a slot and a symbol held, each ended by the first
@@ -520,14 +520,22 @@ and the runs are in ``runs/18_start_fix.rst``.
      - serious
      - The fix is an ECO on release 2.1's routed layout, which keeps its
        placement and clock tree.
-     - Run 50 (the new layout) against run 54 (the ECO)
+     - Runs 50 and 51 (new layouts) against run 58 (the ECO)
    * - 37. On spare cells alone the new gates lie up to 81 um from the
        anchor store's registers in the wide outline, whose nearer spares
        release 1.3 took, and setup missed by 365 ps on the slot's next
        state. The residual buffer's next state missed by 27 ps on the spin.
      - serious
      - The gates are added as new cells beside the registers they feed,
-       whose last gate is a single cell behind the late old next state. One
-       spare flop takes the new register, so it stays on its scan chain.
-     - Runs 51 to 53 (spares alone) against runs 54 to 56: setup met at
+       whose last gate is a single cell behind the late old next state. A
+       spare flop takes each new register, so it stays on its scan chain.
+     - Runs 52 to 54 (spares alone) against runs 55 to 60: setup met at
        SS in each layout
+   * - 38. A fourth state code for the parked symbol made the residual
+       buffer's unused code 3 reachable, which release 1.3's wide netlist
+       treats as a don't-care: sign-off's equivalence found ready differing
+       from the patched RTL's netlist in that state.
+     - serious
+     - Each path parks with a flag register, and the state registers keep
+       their old codes.
+     - Run 56's sign-off (equivalence failed) against run 59's

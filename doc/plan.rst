@@ -948,15 +948,18 @@ of the power patches, in copies under ``build/v2fix`` and
 the fix as terms on the old next state, so that the layouts keep every gate
 that computes it:
 
-- The residual buffer parks a symbol whose first beat ended a held one in a
-  fourth state, OPENED (both state bits set), which is not busy, so the
-  covariance path adopts. The restart turns OPENED into INSIDE, and the
-  symbol's further beats are counted under the new N.
-- The anchor store writes the same beat as the new slot's first, clears
-  state bit 0, which is its busy, and sets a new register, ``opened``. The
-  restart then sets bit 0 again.
+- The residual buffer writes a first beat that ends a held symbol as the
+  new symbol's first, parks in HUNT, which is not busy, and sets a new
+  register, ``parked``, so the covariance path adopts. The restart with
+  ``parked`` set goes to INSIDE, and the symbol's further beats are counted
+  under the new N.
+- The anchor store does the same with a new register, ``opened``, and its
+  restart goes to IN.
 - Each path's ready closes with the parking beat and opens a cycle after
   the restart that resumes the unit.
+- The state registers keep their old codes, because a netlist may treat an
+  unused code as a don't-care: release 1.3's wide netlist does so for the
+  residual buffer's code 3.
 - The six status synchronizers of the APB registers are cleared by the core
   reset alone. The acknowledge keeps both resets.
 
@@ -969,21 +972,21 @@ The ECO
 by their function on 4,096 random patterns the nets that the fix takes: each
 path's old next state and ready (the D nets of its registers), the stream
 inputs after their port buffers, the hold and restart registers, and the
-core reset in each domain. It writes the fix as 15 gates for the residual
-buffer and 17 for the anchor store, takes an existing net where one already
-computes a gate within 40 um, and places the rest as new cells at the
-registers that they feed. The last gate before each register is one cell
-(AND2, OR2, AO21 or AO22), because the old next state arrives late on the
-stream inputs' paths. The anchor store's new register is a free spare flop
-on an ungated ``clk`` leaf, so that it is already on a scan chain, and the
-status synchronizers' stages keep their gates, whose reset input moves to a
-net that carries the core reset. The script simulates the changed nets
+core reset in each domain. It writes the fix as 15 gates for each path,
+takes an existing net where one already computes a gate within 40 um, and
+places the rest as new cells at the registers that they feed. The last gate
+before each register is one cell (AND2 or AO22), because the old next state
+arrives late on the stream inputs' paths. Each new register is a free spare
+flop on an ungated ``clk`` leaf, so that it is already on a scan chain, and
+is renamed to the register of the RTL, so that equivalence pairs them by
+name. The status synchronizers' stages keep their gates, whose reset input
+moves to a net that carries the core reset. The script simulates the changed nets
 against the fix on the same patterns and writes the edits only if they
 match.
 
 ``flow/sfix.tcl`` takes the fill out of the base's final database, makes
-the edits, legalizes the new cells, and routes the nets whose pins changed
-or moved. The flow's ECO and finish stages then run as on any routed
+the edits, legalizes the new cells with every other cell held in place, and
+routes the nets whose pins changed. The flow's ECO and finish stages then run as on any routed
 database, so the fill, the GDS, the views and the timing come from the same
 scripts as the bases'. The spin's fix runs them without the spin's SRAM
 clock trim, whose choices the fix does not touch.
