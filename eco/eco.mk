@@ -75,16 +75,19 @@ BASE_BUILD = $(if $(filter wide,$(OUTLINE)),build,build/$(OUTLINE))
 base-check:
 	python3 scripts/base_check.py --sums $(BASE_SUMS) --build build --outline $(OUTLINE)
 
-# Hold a build to releases 1.2 and 1.3: both outlines' base files against
-# release 1.2's sums, and the version 2 netlist and both outlines' fixed final
+# Hold a build to releases 1.2, 1.3 and 2.1: both outlines' base files against
+# release 1.2's sums, the version 2 netlist and both outlines' fixed final
 # DEF, netlist and SPEF against release 1.3's (eco/release_checksums.txt, made
-# by scripts/release_reference.sh). It only reads files and builds nothing: a
+# by scripts/release_reference.sh), and the spin's netlist and final DEF,
+# netlist and SPEF against release 2.1's (eco/spin_checksums.txt, made by
+# scripts/spin_reference.sh). It only reads files and builds nothing: a
 # missing file fails it. RELEASE_BUILD names another build folder to check.
 RELEASE_SUMS = eco/release_checksums.txt
+SPIN_SUMS = eco/spin_checksums.txt
 RELEASE_BUILD = build
 
 release-check:
-	python3 scripts/base_check.py --sums $(BASE_SUMS) --release $(RELEASE_SUMS) --build $(RELEASE_BUILD)
+	python3 scripts/base_check.py --sums $(BASE_SUMS) --release $(RELEASE_SUMS) --spin $(SPIN_SUMS) --build $(RELEASE_BUILD)
 
 # Build what the release check reads, one step after the other. Synthesis
 # runs only when its netlist is missing, so that a build beside it keeps its

@@ -76,6 +76,17 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 47  spin    Port nets held to their buffers           GDS       +13.7 ps   0          +11.5 ps   1        0     6,073
 48  spin    SRAM gates alone, for the power figure    GDS       +23.4 ps   0          +11.3 ps   1        0     6,027
 49  spin    Release 2.1, from a clean clone           GDS       +13.7 ps   0          +11.5 ps   1        0     6,073
+50  spin    New layout with the start and status fix  GDS       +17.3 ps   0          +11.5 ps   1        0     6,029
+51  spin    Tree no more than 10 ps under its aim     CTS       n/r        n/r        n/r        n/a      n/a   6,029
+52  spin    Fix on release 2.1's spares alone         fix       -27.0 ps   -70.7 ps   +11.5 ps   n/a      0     6,073
+53  wide    Fix on release 1.3's spares alone         fix       -367.7 ps  -941.1 ps  +11.8 ps   n/a      0     6,254
+54  compact Fix on release 1.3's spares alone         fix       -289.8 ps  -800.7 ps  +11.0 ps   n/a      0     6,254
+55  spin    Fix as cells beside the registers         GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+56  wide    Fix as cells beside the registers         GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
+57  compact Fix as cells beside the registers         GDS       +9.8 ps    0          +11.0 ps   n/a      0     6,254
+58  spin    Both paths parked with flags (2.2)        GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+59  wide    Both paths parked with flags (1.4)        GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
+60  compact Both paths parked with flags (1.4)        GDS       +10.5 ps   0          +11.0 ps   n/a      0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:

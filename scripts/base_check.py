@@ -15,6 +15,9 @@ OUTLINE_FILES = {
 BASE_FILES = OUTLINE_FILES["wide"] + [name for name in OUTLINE_FILES["compact"] if name not in OUTLINE_FILES["wide"]]
 RELEASE_FILES = ["v2/synth/chest.v", "mfix/final/chest.def", "mfix/final/chest.v", "mfix/final/chest.spef",
                  "compact/mfix/final/chest.def", "compact/mfix/final/chest.v", "compact/mfix/final/chest.spef"]
+
+# Release 2.1's spin, on which release 2.2's fix is made
+SPIN_FILES = ["lp/synth/chest.v", "lp/final/chest.def", "lp/final/chest.v", "lp/final/chest.spef"]
 HEX = set("0123456789abcdef")
 
 
@@ -54,12 +57,16 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def release_check(base_sums, release_sums, build):
-    """Check release 1.2's base files and release 1.3's files in the build,
-    with one line for each file; return the exit status."""
+def release_check(base_sums, release_sums, build, spin_sums=None):
+    """Check release 1.2's base files, release 1.3's files and, with spin_sums,
+    release 2.1's files in the build, with one line for each file; return the
+    exit status."""
     problems = {"unparsed or unreadable sums": [], "missing": [], "no sum": [], "differs": []}
     groups = []
-    for release, sums_path, names in (("1.2", base_sums, BASE_FILES), ("1.3", release_sums, RELEASE_FILES)):
+    releases = [("1.2", base_sums, BASE_FILES), ("1.3", release_sums, RELEASE_FILES)]
+    if spin_sums:
+        releases.append(("2.1", spin_sums, SPIN_FILES))
+    for release, sums_path, names in releases:
         try:
             sums, errors = parse_sums(sums_path, strict=True)
         except OSError as error:
@@ -92,8 +99,9 @@ def release_check(base_sums, release_sums, build):
     if failed:
         print("release_check: FAIL, %s: %s" % (build, "; ".join(failed)))
         return 1
-    print("release_check: PASS, %s holds release 1.2's %d base files and release 1.3's %d fixed files and version 2 netlist"
-          % (build, len(BASE_FILES), len(RELEASE_FILES)))
+    spin = " and release 2.1's %d spin files" % len(SPIN_FILES) if spin_sums else ""
+    print("release_check: PASS, %s holds release 1.2's %d base files and release 1.3's %d fixed files and version 2 netlist%s"
+          % (build, len(BASE_FILES), len(RELEASE_FILES), spin))
     return 0
 
 
@@ -104,11 +112,14 @@ def main():
     parser.add_argument("--outline", choices=sorted(OUTLINE_FILES))
     parser.add_argument("--release", metavar="RELEASE_SUMS",
                         help="check both outlines' bases against --sums and release 1.3's files against RELEASE_SUMS")
+    parser.add_argument("--spin", metavar="SPIN_SUMS", help="with --release, check release 2.1's files against SPIN_SUMS too")
     args = parser.parse_args()
     if args.release:
         if args.outline:
             parser.error("--release checks both outlines: give no --outline")
-        return release_check(args.sums, args.release, args.build)
+        return release_check(args.sums, args.release, args.build, args.spin)
+    if args.spin:
+        parser.error("--spin goes with --release")
     if not args.outline:
         parser.error("the following arguments are required: --outline")
     try:

@@ -1,14 +1,14 @@
 #!/bin/bash
 # Release reference checksums
 #
-#   scripts/reference.sh base|release SCRIPT [COMMIT] [WORK_DIR]
-#   scripts/reference.sh base|release SCRIPT --built CLONE [COMMIT]
+#   scripts/reference.sh base|release|spin SCRIPT [COMMIT] [WORK_DIR]
+#   scripts/reference.sh base|release|spin SCRIPT --built CLONE [COMMIT]
 #
 # WORK_DIR (default: a new folder under /var/cache) keeps the clone and its
 # build. With --built nothing is built, and CLONE must be a clean clone of
 # COMMIT whose build/ holds the same make steps' results.
 set -euo pipefail
-kind=${1:?kind: base or release}
+kind=${1:?kind: base, release or spin}
 script=${2:?name of the calling script}
 shift 2
 name=$(basename "$script" .sh)
@@ -29,8 +29,14 @@ release)
     files=(v2/synth/chest.v mfix/final/chest.def mfix/final/chest.v mfix/final/chest.spef
            compact/mfix/final/chest.def compact/mfix/final/chest.v compact/mfix/final/chest.spef)
     ;;
+spin)
+    default_commit=748114d
+    title="release 2.1's spin files"
+    steps=("lp")
+    files=(lp/synth/chest.v lp/final/chest.def lp/final/chest.v lp/final/chest.spef)
+    ;;
 *)
-    echo "reference: unknown kind $kind (base or release)" >&2
+    echo "reference: unknown kind $kind (base, release or spin)" >&2
     exit 2
     ;;
 esac

@@ -209,7 +209,8 @@ says = "release_check: FAIL"
 needs = ["build/synth/chest.v", "build/final/chest.def", "build/final/chest.v", "build/final/chest.spef",
          "build/compact/final/chest.def", "build/compact/final/chest.v", "build/compact/final/chest.spef",
          "build/v2/synth/chest.v", "build/mfix/final/chest.def", "build/mfix/final/chest.v", "build/mfix/final/chest.spef",
-         "build/compact/mfix/final/chest.def", "build/compact/mfix/final/chest.v", "build/compact/mfix/final/chest.spef"]
+         "build/compact/mfix/final/chest.def", "build/compact/mfix/final/chest.v", "build/compact/mfix/final/chest.spef",
+         "build/lp/synth/chest.v", "build/lp/final/chest.def", "build/lp/final/chest.v", "build/lp/final/chest.spef"]
 
 # Pins, outline and supply layers of the compact outline
 [frozen]
