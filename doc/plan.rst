@@ -975,8 +975,13 @@ inputs after their port buffers, the hold and restart registers, and the
 core reset in each domain. It writes the fix as 15 gates for each path,
 takes an existing net where one already computes a gate within 40 um, and
 places the rest as new cells at the registers that they feed. The last gate
-before each register is one cell (AND2 or AO22), because the old next state
-arrives late on the stream inputs' paths. Each new register is a free spare
+before each register is one SLVT cell (AND2 or AO22), because the old next
+state arrives late on the stream inputs' paths, and each stream input is
+taken through a buffer of its own beside its driver, so that the new gates
+add no wire to those paths. Without the buffers the compact outline's worst
+path ran through the anchor store's ready at +10.5 ps, where the flow's
+timer and OpenSTA differ by 7.3 ps on the old gates, and the views check
+failed. Each new register is a free spare
 flop on an ungated ``clk`` leaf, so that it is already on a scan chain, and
 is renamed to the register of the RTL, so that equivalence pairs them by
 name. The status synchronizers' stages keep their gates, whose reset input

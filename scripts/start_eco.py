@@ -87,14 +87,15 @@ FLAGS = {"resid": "u_cov.u_resid.parked$_DFF_P_", "anchor": "u_anchor.opened$_DF
 
 # Cells of each kind, and their input pins in order
 OUTPUT = "Y"
+BUFFER = "BUFx2_ASAP7_75t_L"
 CELLS = {
     "inv": "INVx2_ASAP7_75t_L",
     "nand2": "NAND2x1_ASAP7_75t_L",
     "nor2": "NOR2x1_ASAP7_75t_L",
-    "and2": "AND2x2_ASAP7_75t_L",
+    "and2": "AND2x2_ASAP7_75t_SL",
     "or2": "OR2x2_ASAP7_75t_L",
     "ao21": "AO21x1_ASAP7_75t_L",
-    "ao22": "AO22x1_ASAP7_75t_L",
+    "ao22": "AO22x1_ASAP7_75t_SL",
 }
 PINS = {
     "inv": ["A"],
@@ -259,9 +260,9 @@ def run(args):
     new_cells = []
     records = []
 
-    def map_gates(path_name, gates, anchors, place):
+    def map_gates(path_name, gates, anchors, place, copies):
         net_of = dict(anchors)
-        known = {name: value(net) for name, net in anchors.items()}
+        known = {name: value(copies.get(name, net)) for name, net in anchors.items()}
         added = 0
         for gate, kind, inputs in gates:
             known[gate] = GATE_FUNCTIONS[kind](*[known[source] for source in inputs]) & mask
@@ -314,6 +315,19 @@ def run(args):
         for name in ("tvalid", "tuser", "tlast", "reset"):
             print("start_eco: %s: %-7s on %s, driven by %s" % (path_name, name, anchors[name], driver_of(logic, anchors[name])[0]))
 
+        # Buffer each stream input beside its driver, so that the new gates add no
+        # wire to the stream's own paths, which are the block's latest
+        copies = {}
+        for name in ("tvalid", "tuser", "tlast"):
+            cell = "sfix_%s_%s" % (path_name, name)
+            copies[name] = anchors[name]
+            edits.append((cell, OUTPUT, cell + "_net"))
+            edits.append((cell, "A", anchors[name]))
+            new_cells.append((cell, BUFFER, positions[driver_of(logic, anchors[name])[0]]))
+            new_nets.append(cell + "_net")
+            anchors[name] = cell + "_net"
+            records.append((path_name, name, "buf", cell, BUFFER, "added", 0.0, copies[name]))
+
         # Take the free spare flop nearest the path on an ungated clk leaf for the flag
         flops_clk = sorted(
             (math.dist(spares[name], place), name) for name in free_spares
@@ -332,12 +346,12 @@ def run(args):
 
         old = {key: value(anchors[key]) for key in ("step0", "ready_step")}
         state = {key: ~free[anchors[key + "_n"]] & mask for key in ("state0", "state1", "ready", "hold", "restart", "flag")}
-        stream = {key: value(anchors[key]) for key in ("tvalid", "tuser", "tlast")}
+        stream = {key: value(copies[key]) for key in ("tvalid", "tuser", "tlast")}
         park = stream["tvalid"] & stream["tuser"] & ~stream["tlast"] & state["ready"] & state["state0"] \
             & ~state["state1"] & state["hold"] & mask
         if path_name == "resid":
             park &= ~state["restart"]
-        net_of = map_gates(path_name, PARK_GATES[path_name] + FLAG_GATES, anchors, place)
+        net_of = map_gates(path_name, PARK_GATES[path_name] + FLAG_GATES, anchors, place, copies)
         resume = state["restart"] & state["flag"]
         expected[net_of["next0"]] = (old["step0"] & ~park) | (resume & reset_core)
         expected[net_of["ready_next"]] = old["ready_step"] & ~park & mask
