@@ -480,7 +480,7 @@ Faults found after release 2.1
 
 Findings 34 and 35 were found in RTL simulation of interface version 2, with
 and without the power patches, at C = 6 and C = 3. Both are in every release
-from 1.0 to 2.1. Findings 36 to 38 were found while their fix was laid out.
+from 1.0 to 2.1. Findings 36 to 39 were found while their fix was laid out.
 The plan's section Start and status fix (releases 1.4 and 2.2) gives the fix,
 and the runs are in ``runs/18_start_fix.rst``.
 
@@ -520,7 +520,7 @@ and the runs are in ``runs/18_start_fix.rst``.
      - serious
      - The fix is an ECO on release 2.1's routed layout, which keeps its
        placement and clock tree.
-     - Runs 50 and 51 (new layouts) against run 58 (the ECO)
+     - Runs 50 and 51 (new layouts) against run 62 (the ECO)
    * - 37. On spare cells alone the new gates lie up to 81 um from the
        anchor store's registers in the wide outline, whose nearer spares
        release 1.3 took, and setup missed by 365 ps on the slot's next
@@ -529,7 +529,7 @@ and the runs are in ``runs/18_start_fix.rst``.
      - The gates are added as new cells beside the registers they feed,
        whose last gate is a single cell behind the late old next state. A
        spare flop takes each new register, so it stays on its scan chain.
-     - Runs 52 to 54 (spares alone) against runs 55 to 60: setup met at
+     - Runs 52 to 54 (spares alone) against runs 55 to 64: setup met at
        SS in each layout
    * - 38. A fourth state code for the parked symbol made the residual
        buffer's unused code 3 reachable, which release 1.3's wide netlist
@@ -539,3 +539,13 @@ and the runs are in ``runs/18_start_fix.rst``.
      - Each path parks with a flag register, and the state registers keep
        their old codes.
      - Run 56's sign-off (equivalence failed) against run 59's
+   * - 39. The fix's gates loaded the anchor store's TVALID net with a wire
+       to the store's registers, and on the compact outline its ready path
+       became the worst, at +10.5 ps in the flow and +17.9 ps in OpenSTA on
+       the hand-off views, whose old gates the two timers see 7.3 ps apart.
+       The views check failed.
+     - minor
+     - Each stream input reaches the new gates through a buffer of its own
+       beside its driver, and the last cell before each register is SLVT.
+       The compact fix's worst path is the base's again.
+     - Run 60 against runs 61 and 64: the views check within 1.1 ps

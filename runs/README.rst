@@ -84,9 +84,13 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 55  spin    Fix as cells beside the registers         GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
 56  wide    Fix as cells beside the registers         GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
 57  compact Fix as cells beside the registers         GDS       +9.8 ps    0          +11.0 ps   n/a      0     6,254
-58  spin    Both paths parked with flags (2.2)        GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
-59  wide    Both paths parked with flags (1.4)        GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
-60  compact Both paths parked with flags (1.4)        GDS       +10.5 ps   0          +11.0 ps   n/a      0     6,254
+58  spin    Both paths parked with flags              GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+59  wide    Both paths parked with flags              GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
+60  compact Both paths parked with flags              GDS       +10.5 ps   0          +11.0 ps   n/a      0     6,254
+61  compact Stream inputs buffered, SLVT last cells   GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
+62  spin    Stream inputs buffered, SLVT last cells   GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+63  wide    Stream inputs buffered, SLVT last cells   GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
+64  compact The same as run 61, for sign-off          GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:

@@ -11,73 +11,89 @@ design: the wide die (276.048 x 230.040 um) and a compact die
 (228.636 x 230.040 um, 17% smaller), which both build from this main. A
 low-power spin of the compact block, `chest_lp`, synthesizes interface
 version 2 with clock gates inferred and lays it out anew in the compact die.
+Releases 2.2 (the spin) and 1.4 (both outlines) carry the start and status
+fix, by an ECO on the routed layouts of releases 2.1 and 1.3.
 
 | Wide outline | Compact outline | Low-power spin |
 |---|---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) | ![Routed layout, low-power spin](runs/layout_lp.png) |
 
+## Release 2.2
+
+Release 2.2 is the low-power spin of release 2.1 with the start and status
+fix: a start that waits for a held slot or symbol is now adopted when a
+TUSER beat ends that unit, and the first access after an APB reset reads
+the running core (before, PENDING could stay 1 for good and a start there
+got PSLVERR). The fix is `eco/start/rtl.patch` on top of the power patches,
+made on release 2.1's routed layout by an ECO: 35 cells beside the
+registers that they feed, two spare flops taken as the new flag registers,
+12 gate inputs moved to the core reset, and 66 nets routed again. The
+placement, clock tree, pins, grid and abstract are release 2.1's, so it
+goes in place of release 2.1, 2.0 or 1.3's compact block. `make
+signoff-lp-fix` builds releases 1.2, 1.3 and 2.1 beside it, holds them to
+their checksums, signs it off with `signoff/chest_lp_fix.toml` and runs the
+own checks. The plan's section Start and status fix (releases 1.4 and 2.2)
+in [doc/plan.rst](doc/plan.rst) gives the change, and
+[runs/18_start_fix.rst](runs/18_start_fix.rst) the runs.
+
+The figures below are from run 62, the whole sign-off `signoff run
+signoff/chest_lp_fix.toml --record` and the own checks on the code of
+commit RUN62_COMMIT. Sign-off marks as estimates every figure that rests on
+the SRAMs' typical-only timing views or their stated power: power, drop
+and every setup and hold slack on a path to or from a macro.
+
+| Target | Aim | Run 62 | State |
+|---|---|---|---|
+| Function | the fixed RTL, its twelve bench runs | the bench, gate-level simulation and equivalence of the final netlist pass; `held_start` and `apb_reset_status` fail on release 2.1's RTL | met |
+| Power on the workload at TT | at most 75.0 mW | 70.152 mW, estimate (release 2.1: 70.152 mW) | met |
+| Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +17.5 ps at SS, estimate | met |
+| Hold | at SS, and at least +10.0 ps at FF, ports included | +10.7 ps at FF, +32.6 ps at SS, estimates | met |
+| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port hold at FF +14.1 ps (APB inputs), least port setup at SS +14.6 ps (detector TREADY inputs, `make slack-report`) | met |
+| Port registers | within 30 ps of the mean clock arrival | 10.4 ps at most (`make arrival-check`) | met |
+| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.91, +3.14 ps at SS, TT and FF | met |
+| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.51 ps at SS, 3.43 ps at FF | met |
+| SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +146.9 ps at SS, hold +128.8 ps at FF, no port path | met |
+| SLVT | at most 35% | 12.7% | met |
+| Cells | within the ceiling | 38,662 logic cells (sign-off's bar 98,000), 56,098 placed | met |
+| Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
+| DRC deck | clean on its windows | 0 judged markers; the `--seed` draws of release 2.1 were not run again | met |
+| Drop | at most 2.0% per rail | 0.78% on the worse rail, estimate | met |
+| Slot and symbol goals | as the specification | 21,708 and 15,741 cycles, each from the edge that takes the first anchor or residual beat to the edge that takes the last matrix or covariance beat | met |
+| Frozen pins, outline, grid layers | unchanged from release 2.1 | 0 changes (sign-off's frozen check) | met |
+| Abstract | byte for byte 2.1's LEF | equal (`cmp`) | met |
+| Electrical | sign-off's check, every port buffered | 0 over; every port buffered | met |
+| Hand-off views | views check within 2.0 ps | 1.47 ps apart at SS | met |
+| Spares | spare report | 494 cells, 31 clusters, within 28.7 um | met |
+| Releases 1.2, 1.3 and 2.1 | unchanged | `make release-check` PASS | met |
+| Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`, which also proves the smoother's survivor of other draws) | met |
+
+RELEASE22_STATE Known weaknesses are listed in the records: hold at FF and
+the SRAM pins sit close to their bounds as in release 2.1, the new bench
+runs check the beat order only with `m_cov_tready` held high and compute
+the expected covariance of the held symbol in the bench rather than the
+model, and power at SS and FF and further DRC draws were not run again.
+
+## Release 1.4
+
+Release 1.4 is the same fix on release 1.3's routed layouts of both
+outlines, by the same ECO (35 cells beside the registers, two spare flops,
+12 gate inputs moved, about 60 nets routed again), with release 1.3's
+placement, clock tree, pins, grid and LEF. `make signoff-fix` and `make
+signoff-compact-fix` rebuild and sign off each with `signoff/chest_fix.toml`
+and `signoff/chest_compact_fix.toml`. RELEASE14_FIGURES
+
 ## Release 2.1
 
-Release 2.1 gates the spin's SRAM clocks by a power patch on interface
-version 2, in two parts applied to the spin's copy only:
-`eco/power_gates.patch` clocks each SRAM through the project's clock gate
-(enable = chip enable, test enable = `scan_en`), and
-`eco/power_write_data.patch` holds the anchor write data register between
-written beats. The floorplan, pins, macros, grid and abstract are release
-2.0's, so it goes in place of release 2.0 or 1.3's compact block. `make
-signoff-lp` builds releases 1.2 and 1.3 beside it, signs it off with
-`signoff/chest_lp.toml` and runs the own checks. The plan's section
-Low-power spin with gated SRAM clocks (release 2.1) in
-[doc/plan.rst](doc/plan.rst) gives the changes and their gains, and
-[runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst) the runs.
-
-Release 2.1 is commit `748114d`, and it is **signed off**. From a clean
-clone beside the locked limits (run 49), `make signoff-lp` gave **SIGNOFF
-PASS** (31 checks passed) with every own check passing, `signoff run
-signoff/chest_lp.toml --release` on the same build gave **SIGNOFF PASS**,
-and `make release-check` on the same clone passed, so releases 1.2 and 1.3
-are unchanged; the four earlier sign-off targets were not run again, and
-the release check stands for them. The record is
-[runs/17_release_2_1.rst](runs/17_release_2_1.rst).
-
-The figures below are from run 47, the whole sign-off `signoff run
-signoff/chest_lp.toml --record` and the own checks on the code of commit
-`1472172` (the next commit split the patch into its two files with the same
-patched RTL); the release build of run 49 at `748114d` gave the same final
-DEF, SPEF, netlist and LEF byte for byte and the same figures.
-
-| Target | Aim | Run 47 | State |
-|---|---|---|---|
-| Power on the workload at TT | at most 75.0 mW | 70.152 mW (run 38: 98.89 mW; SRAMs 40.60 against 69.48 mW); 66.55 mW at SS, 79.39 mW at FF | met |
-| Gain of each part | measured by sign-off's power figure | SRAM gates 28.03 mW (run 48 against run 38), write data hold 0.71 mW (run 47 against run 48) | given |
-| Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +18.1 ps at SS | met |
-| Hold | at SS, and at least +10.0 ps at FF, ports included | +10.7 ps at FF, +32.6 ps at SS | met |
-| Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port hold at FF +14.1 ps (APB inputs), least port setup at SS +13.7 ps (detector TREADY inputs, `make slack-report`) | met |
-| Port registers | within 30 ps of the mean clock arrival | 10.4 ps at most (`make arrival-check`) | met |
-| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.91, +3.14 ps at SS, TT, FF | met |
-| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.49 ps at SS, 3.40 ps at FF | met |
-| SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +147.3 ps at SS, hold +128.8 ps at FF, no port path (`make slack-report`) | met |
-| SLVT | at most 35% | 12.7% | met |
-| Cells | within the ceiling | 38,717 logic cells (sign-off's bar 147,000), 56,063 placed | met |
-| Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
-| DRC deck | clean on its windows and two further `--seed` draws | 0 judged markers (seeds 2 and 3 also 0) | met |
-| Drop | at most 2.0% per rail | 0.78% VDD, 0.71% VSS | met |
-| Slot and symbol goals | as the specification | 21,708 and 15,741 cycles | met |
-| Frozen pins, outline, grid layers | unchanged from the compact base | 0 changes | met |
-| Abstract | byte for byte 1.3's compact LEF | equal (`cmp`) | met |
-| Electrical | sign-off's check, every port buffered | 0 over; every port buffered | met |
-| Hand-off views | views check within 2.0 ps | 0.53 ps apart at SS | met |
-| Spares | spare report | 496 cells, 31 clusters, within 28.7 um | met |
-| Releases 1.2 and 1.3 | unchanged | `make release-check` PASS | met |
-| Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
-
-Nothing of release 2.1 is open. CI on a clean clone of `748114d` with an
-empty HOME, alone on the machine, passed its 16 steps in 4 min 37 s, the
-spin's patched RTL among them. Known weaknesses are listed in the record: hold at FF and the SRAM pins sit close to their bounds, the
-tree builder's latency moves by tens of ps with its settings, and its
-trees in runs 47 and 48 hold about 440 more buffers than release 2.0's for a
-cause not found. Release 2.0 stays buildable at `a40a4b1`: clone that
-commit and run `make signoff-lp` there.
+Release 2.1 is commit `748114d`: the spin with its SRAM clocks gated by a
+power patch on interface version 2 (`eco/power_gates.patch`,
+`eco/power_write_data.patch`), which cut its power on the workload from
+98.89 to 70.15 mW at TT. It was **signed off** from a clean clone (run 49:
+`make signoff-lp` and `--release` SIGNOFF PASS), at setup +18.1 ps at SS and
+hold +10.7 ps at FF (record [runs/17_release_2_1.rst](runs/17_release_2_1.rst),
+derivation in [runs/16_gated_sram_clocks.rst](runs/16_gated_sram_clocks.rst)).
+It has the two faults that release 2.2 mends. Main's `make lp` still builds
+it byte for byte, and `make release-check` holds it to the checksums of a
+clean clone of `748114d` (`eco/spin_checksums.txt`).
 
 ## Release 2.0
 
@@ -155,7 +171,10 @@ the fixed layout, which `make mfix` writes into `build/mfix/views/` (check
 them with `make views-check LAYOUT_BUILD=build/mfix`); its `chest.lef` is
 byte for byte release 1.2's. The views of release 2.1 (as of 2.0 at its
 commit) are written by `make lp` into `build/lp/views/`, and its
-`chest.lef` is byte for byte release 1.3's compact one. [doc/integration.rst](doc/integration.rst)
+`chest.lef` is byte for byte release 1.3's compact one. The views of
+releases 2.2 and 1.4 are written by `make lp-sfix` into
+`build/lp_sfix/views/` and by `make sfix` into `build/sfix/views/` and
+`build/compact/sfix/views/`, each with the LEF of the release it fixes. [doc/integration.rst](doc/integration.rst)
 gives what each holds and what the SoC needs to place four instances.
 
 | File | Contents |
@@ -207,7 +226,7 @@ SIGNOFF PASS signs the block off.
 | `make mask-report` | The nets and shapes that the fix changed on each layer |
 | `make signoff-eco`, `make signoff-compact-eco` | The base, the fix, the whole sign-off of `signoff/chest_eco.toml` or `signoff/chest_compact_eco.toml` and the own checks, from a clean checkout |
 | `make congestion-map`, `make drop-map` | The congestion map of the global route, and the drop map of a sign-off's ir check |
-| `make release-build`, `make release-check` | Releases 1.2's and 1.3's files, built, and compared with their reference checksums |
+| `make release-build`, `make release-check` | Releases 1.2's and 1.3's files, built, and compared with their reference checksums, with release 2.1's (`make lp`) |
 | `make lp-sources` | The spin's copies of the RTL, bench and model, version 2 with the power patch, and their design file in `build/v2lp/` |
 | `make lp-synth`, `make lp-place`, `make lp` | The low-power spin's synthesis, placement, and layout to GDS and views, in `build/lp/` |
 | `make lp-equiv-placed` | Equivalence of the spin's placed netlist with its patched RTL |
@@ -215,6 +234,9 @@ SIGNOFF PASS signs the block off.
 | `make busy-proof` | The proof that the covariance engine's one surviving mutant is redundant |
 | `make lp-gates-only`, `make lp-gates-only-power` | The spin with the SRAM gates alone, in `build/lp_gates/`, and sign-off's power figure on it |
 | `make signoff-lp` | Releases 1.2 and 1.3 and the spin, the whole sign-off of `signoff/chest_lp.toml` and the own checks, from a clean checkout |
+| `make fix-sources`, `make fix-synth`, `make lpfix-sources`, `make lpfix-synth` | The copies of version 2 and of the spin with the start and status fix, in `build/v2fix/` and `build/v2lpfix/`, and their netlists |
+| `make sfix`, `make lp-sfix` | The start and status fix on release 1.3's layout of an outline (into `build/sfix/`, `build/compact/sfix/`) or on release 2.1's (into `build/lp_sfix/`), to GDS and views |
+| `make signoff-fix`, `make signoff-compact-fix`, `make signoff-lp-fix` | Releases 1.4 and 2.2 from a clean checkout: the bases, the fix, the whole sign-off and the own checks |
 
 `build/` is a working folder and is never committed. The test command is
 `make ci`.
