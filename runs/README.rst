@@ -144,6 +144,12 @@ Records:
 - ``17_release_2_1.rst``: release 2.1 (run 49), the spin from a clean
   clone, equal to run 47, its sign-off and release verdicts, the check of
   releases 1.2 and 1.3 on the same clone, and CI's time
+- ``18_start_fix.rst``: the start and status fix (runs 50 to 64): the new
+  layout that lost the SRAM clock pins, the ECO on spares, the cells beside
+  the registers, the state code that equivalence refused, the buffered
+  stream inputs, the whole sign-offs of releases 2.2 and 1.4 and their own
+  checks, and the second mutant survivor's proof
+- ``19_release_2_2.rst``: releases 2.2 and 1.4 from a clean clone (run 65)
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
@@ -168,4 +174,9 @@ whole sign-off's ir check), each drop map with a bar from no drop to 3% of
 the supply, and run 47's (``congestion_run47.png``, with a bar from empty
 to full tracks, a block for over full and one for macros;
 ``vdd_drop_run47.png``, ``vss_drop_run47.png``), beside the excerpts of
-the sign-offs and own checks of runs 46 and 47.
+the sign-offs and own checks of runs 46 and 47, and of runs 50, 62 and 65.
+The ``chest_lp_fix``, ``chest_fix`` and ``chest_compact_fix`` rows of
+``signoff.csv`` come from the whole sign-offs of runs 62, 63 and 64 with
+``--record``. Since run 62, ``layout_lp.png``, ``layout.png`` and
+``layout_compact.png`` are the final layouts of runs 62, 63 and 64, which
+differ from the bases' pictures only by the fix's cells.

@@ -45,6 +45,21 @@ chest_compact_eco,setup_slack_ns,0.019502
 chest_compact_eco,synth_cells,40225
 chest_compact_eco,timed_endpoints,45246
 chest_compact_eco,wire_length_um,514836
+chest_compact_fix,bench_slot_cycles,21708
+chest_compact_fix,bench_symbol_cycles,15741
+chest_compact_fix,cell_area_um2,8521.15
+chest_compact_fix,core_area_um2,40864.2
+chest_compact_fix,die_area_um2,52595.4
+chest_compact_fix,excepted_endpoints,126
+chest_compact_fix,exceptions,23
+chest_compact_fix,hold_slack_ns,0.010466
+chest_compact_fix,max_delays_ns,15.6276
+chest_compact_fix,period_ns,0.8138
+chest_compact_fix,power_mw,99.5436
+chest_compact_fix,setup_slack_ns,0.019497
+chest_compact_fix,synth_cells,40900
+chest_compact_fix,timed_endpoints,45250
+chest_compact_fix,wire_length_um,515446
 chest_eco,bench_slot_cycles,21708
 chest_eco,bench_symbol_cycles,15741
 chest_eco,cell_area_um2,8675.23
@@ -61,6 +76,22 @@ chest_eco,setup_slack_ns,0.016584
 chest_eco,synth_cells,40225
 chest_eco,timed_endpoints,45278
 chest_eco,wire_length_um,551073
+chest_fix,bench_slot_cycles,21708
+chest_fix,bench_symbol_cycles,15741
+chest_fix,cell_area_um2,8678.09
+chest_fix,core_area_um2,59204.1
+chest_fix,die_area_um2,63502.1
+chest_fix,die_aspect,1.2
+chest_fix,excepted_endpoints,126
+chest_fix,exceptions,23
+chest_fix,hold_slack_ns,0.011875
+chest_fix,max_delays_ns,15.6276
+chest_fix,period_ns,0.8138
+chest_fix,power_mw,99.9524
+chest_fix,setup_slack_ns,0.016897
+chest_fix,synth_cells,40900
+chest_fix,timed_endpoints,45282
+chest_fix,wire_length_um,551667
 chest_lp,bench_slot_cycles,21708
 chest_lp,bench_symbol_cycles,15741
 chest_lp,cell_area_um2,8419.25
@@ -76,3 +107,18 @@ chest_lp,setup_slack_ns,0.018139
 chest_lp,synth_cells,38757
 chest_lp,timed_endpoints,45468
 chest_lp,wire_length_um,523743
+chest_lp_fix,bench_slot_cycles,21708
+chest_lp_fix,bench_symbol_cycles,15741
+chest_lp_fix,cell_area_um2,8422.22
+chest_lp_fix,core_area_um2,40864.2
+chest_lp_fix,die_area_um2,52595.4
+chest_lp_fix,excepted_endpoints,126
+chest_lp_fix,exceptions,23
+chest_lp_fix,hold_slack_ns,0.010725
+chest_lp_fix,max_delays_ns,15.6276
+chest_lp_fix,period_ns,0.8138
+chest_lp_fix,power_mw,70.1523
+chest_lp_fix,setup_slack_ns,0.017528
+chest_lp_fix,synth_cells,38702
+chest_lp_fix,timed_endpoints,45472
+chest_lp_fix,wire_length_um,524291
