@@ -811,3 +811,41 @@ corner loaded. ``make views-check OUTLINE=compact LAYOUT_BUILD=build/lp``
 timed the handed-over files alone and read them back, and passed: setup at
 SS in mode func 14.19 ps against the flow's 13.66 ps, hold at FF 11.46 ps
 against 11.45 ps.
+
+Start and status fix (releases 2.2 and 1.4)
+-------------------------------------------
+
+Releases 2.2 and 1.4 are releases 2.1 and 1.3 with the start and status
+fix (the interface's section Start, and its section Interface versions). A
+start written while a path holds part of a slot or symbol is adopted when
+the next TUSER beat ends that unit, and the unit that the beat begins runs
+under the new N and k; in the earlier releases PENDING could stay 1 until a
+core reset, and a slot could be lost. The first access after an APB reset
+reads the running core, where the earlier releases read CORE_READY and
+ARMED as 0 for two or three ``pclk`` cycles and refused a start. Nothing
+else of the function, ports or registers changes, and INFO reads version 2.
+
+Release 2.2 goes in place of release 2.1, 2.0 or 1.3's compact block, and
+release 1.4 in place of release 1.3 in either outline. Each keeps its
+base's placement, clock tree, pins, grid and abstract (``chest.lef`` byte
+for byte the base's), so every figure of the sections above and of the
+base's release holds, within the changes below from runs 62 to 64
+(``runs/18_start_fix.rst``):
+
+======================== ================= ================= =================
+Figure                   Release 2.2       Release 1.4 wide  Release 1.4
+                                                             compact
+======================== ================= ================= =================
+Setup at SS              +17.5 ps          +16.9 ps          +19.5 ps
+Hold at FF               +10.7 ps          +11.9 ps          +10.5 ps
+Power at TT              70.152 mW         99.952 mW         99.544 mW
+Drop, worse rail         0.78%             1.09%             1.08%
+======================== ================= ================= =================
+
+The spin's mean clock arrival and SRAM clock pins are release 2.1's within
+0.03 ps (``make arrival-check`` of runs 47 and 62). Two spare flops became the new flag
+registers and stay on their scan chains; the other spares are unused.
+``make lp-sfix`` writes release 2.2's views into ``build/lp_sfix/views/``,
+and ``make sfix`` release 1.4's into ``build/sfix/views/`` and
+``build/compact/sfix/views/``. Their views checks passed within 1.47, 0.71
+and 1.09 ps.

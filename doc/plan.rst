@@ -1013,3 +1013,25 @@ pins, outline and supply layers. Every target of the base's release stays,
 with the hold at FF of at least +10.0 ps and the drop of at most 2.0% per
 rail. ``make signoff-fix``, ``make signoff-compact-fix`` and ``make
 signoff-lp-fix`` rebuild each from a clean checkout and run the own checks.
+
+Result
+~~~~~~
+
+Runs 62 to 64 passed the whole sign-off and every own check. The fix
+leaves every target of its base's release where it was:
+
+============================ ================= ================= =================
+Figure                       Spin (2.1 / 2.2)  Wide (1.3 / 1.4)  Compact (1.3 / 1.4)
+============================ ================= ================= =================
+Setup at SS                  +18.1 / +17.5 ps  +16.6 / +16.9 ps  +19.5 / +19.5 ps
+Hold at FF                   +10.7 / +10.7 ps  +12.2 / +11.9 ps  +10.5 / +10.5 ps
+Power at TT                  70.152 / 70.152   n/a               n/a
+                             mW
+Drop, worse rail             0.78 / 0.78%      1.09 / 1.09%      1.08 / 1.08%
+Cells added, removed         37, 2             35, 2             35, 2
+Nets routed again            66                64                68
+============================ ================= ================= =================
+
+The two cells removed and two of those added are the spare flops under the
+names of the flag registers. Every abstract is byte for byte its base's,
+and no SRAM clock pin or register moved.

@@ -138,3 +138,57 @@ such a load at step 39). A smoother that drops the put of entry 5 while
 still copying it fails the assertion in induction. The draw's survivor in
 the anchor store's new register, from the first sign-offs, is caught by
 ``held_start``.
+
+Sign-off of the fixed layouts (runs 62 to 64)
+---------------------------------------------
+
+Each whole sign-off ran with ``--record`` on the build of ``c2045a8``, and
+each gave SIGNOFF PASS with 30 checks and ``record`` not compared (its rows
+are new in ``runs/signoff.csv``). Excerpts are in
+``lp/signoff_run62.txt``, ``wide/signoff_run63.txt`` and
+``compact/signoff_run64.txt``, with the own checks beside them.
+
+.. code-block:: text
+
+   SIGNOFF PASS chest_lp_fix: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS chest_fix: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS chest_compact_fix: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+================================= ==================== ==================== ====================
+Figure                            Run 62, spin         Run 63, wide         Run 64, compact
+================================= ==================== ==================== ====================
+Setup at SS (base's release)      +17.5 ps (+18.1)     +16.9 ps (+16.6)     +19.5 ps (+19.5)
+Hold at FF (base's release)       +10.7 ps (+10.7)     +11.9 ps (+12.2)     +10.5 ps (+10.5)
+Power at TT                       70.152 mW (70.152)   99.952 mW            99.544 mW
+Drop, worse rail                  0.78%                1.09%                1.08%
+Cells added, removed              37, 2                35, 2                35, 2
+Nets routed again                 66                   64                   68
+Mutants, control mutants          30 of 30, 19 of 20   30 of 30, 19 of 20   30 of 30, 19 of 20
+Views check, setup at SS          1.47 ps              0.71 ps              1.09 ps
+================================= ==================== ==================== ====================
+
+The spin's own checks also held its clock: the mean arrival is -0.99,
++1.91 and +3.14 ps from release 1.3's at SS, TT and FF, the SRAM clock pins
+within 4.51 ps of release 2.0's at SS and 3.43 ps at FF (release 2.1: 4.49
+and 3.40 ps), and the SRAM gate enables at +146.9 ps of setup and +128.8 ps
+of hold. ``make release-check`` passed on the same build, with release 2.1's
+spin files against ``eco/spin_checksums.txt``, which a clean clone of
+``748114d`` wrote.
+
+Not checked and weaknesses
+--------------------------
+
+- Power at SS and FF, and DRC draws beyond the deck's own windows, were not
+  run again on the fixed layouts.
+- The two bench runs check the beat order only with ``m_cov_tready`` held
+  high, and compute the held symbol's expected covariance in the bench, not
+  in the model. A setup phase in exactly the first cycle after PREADY
+  rises, a TUSER beat before the core takes the start, and a beat judged
+  under the old configuration between take and adoption are not tested.
+- ``scripts/logic_sim.py``'s evaluation keeps the nets that it was following
+  after a net it can't compute, so a later lookup in the same evaluation
+  fails. ``scripts/eco_map.py`` of release 1.3 searches its anchor nets that
+  way and may have seen fewer candidates than exist; its checks and
+  release 1.3's sign-offs passed, and it is left as it is, because release
+  1.3's files are held to their checksums. ``scripts/start_eco.py``
+  evaluates with its own copy, which starts afresh.

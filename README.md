@@ -38,7 +38,7 @@ in [doc/plan.rst](doc/plan.rst) gives the change, and
 
 The figures below are from run 62, the whole sign-off `signoff run
 signoff/chest_lp_fix.toml --record` and the own checks on the code of
-commit RUN62_COMMIT. Sign-off marks as estimates every figure that rests on
+commit `c2045a8` (the commits after it add records and documents only). Sign-off marks as estimates every figure that rests on
 the SRAMs' typical-only timing views or their stated power: power, drop
 and every setup and hold slack on a path to or from a macro.
 
@@ -80,7 +80,14 @@ outlines, by the same ECO (35 cells beside the registers, two spare flops,
 12 gate inputs moved, about 60 nets routed again), with release 1.3's
 placement, clock tree, pins, grid and LEF. `make signoff-fix` and `make
 signoff-compact-fix` rebuild and sign off each with `signoff/chest_fix.toml`
-and `signoff/chest_compact_fix.toml`. RELEASE14_FIGURES
+and `signoff/chest_compact_fix.toml`. Run 63 signed off the wide fix at
+setup +16.9 ps at SS, hold +11.9 ps at FF and 1.09% of drop (estimates),
+and run 64 the compact fix at +19.5 ps, +10.5 ps and 1.08%: SIGNOFF PASS with
+30 checks each, every own check passing, the LEF byte for byte release
+1.3's and the cells of release 1.3's own fix kept. The clean clone of run 65
+built both layouts byte for byte as runs 63 and 64 signed them off, but `make
+signoff-fix`, `make signoff-compact-fix` and `--release` were not run on it,
+so release 1.4 rests on runs 63 and 64.
 
 ## Release 2.1
 
@@ -125,7 +132,8 @@ fix's misses and weaknesses). Its wide fix signed off at setup +16.6 ps and
 hold +12.2 ps at FF, its compact fix at +19.5 ps and +10.5 ps. `make
 release-check` holds its version 2 netlist and both fixed layouts to the
 checksums of a build of a clean clone of `e7c7299`
-(`eco/release_checksums.txt`).
+(`eco/release_checksums.txt`). It has the two faults that release 1.4
+mends.
 
 ## Release 1.2
 
