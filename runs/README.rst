@@ -91,6 +91,7 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 62  spin    Stream inputs buffered, SLVT last cells   GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
 63  wide    Stream inputs buffered, SLVT last cells   GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
 64  compact The same as run 61, for sign-off          GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
+65  spin    Releases 2.2 and 1.4, from a clean clone  GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:

@@ -54,7 +54,7 @@ and every setup and hold slack on a path to or from a macro.
 | SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.51 ps at SS, 3.43 ps at FF | met |
 | SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +146.9 ps at SS, hold +128.8 ps at FF, no port path | met |
 | SLVT | at most 35% | 12.7% | met |
-| Cells | within the ceiling | 38,662 logic cells (sign-off's bar 98,000), 56,098 placed | met |
+| Cells | within the ceiling | 38,662 logic cells of the 98,000 planned, 56,098 placed | met |
 | Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
 | DRC deck | clean on its windows | 0 judged markers; the `--seed` draws of release 2.1 were not run again | met |
 | Drop | at most 2.0% per rail | 0.78% on the worse rail, estimate | met |
@@ -67,7 +67,16 @@ and every setup and hold slack on a path to or from a macro.
 | Releases 1.2, 1.3 and 2.1 | unchanged | `make release-check` PASS | met |
 | Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`, which also proves the smoother's survivor of other draws) | met |
 
-RELEASE22_STATE Known weaknesses are listed in the records: hold at FF and
+Release 2.2 is commit `1b13568` (later commits change only records and
+documents), and it is **signed off**. From a clean clone of it beside the
+locked limits (run 65), `make signoff-lp-fix` gave **SIGNOFF PASS** (31
+checks passed) with every own check passing, and the figures above;
+`signoff run signoff/chest_lp_fix.toml --release` on the same build gave
+**SIGNOFF PASS** (31 checks). The release check on the same clone passed, so releases
+1.2, 1.3 and 2.1 are unchanged. CI on a clean clone with an empty HOME,
+alone on the machine, passed its 20 steps in 8 min 38 s, with the bench,
+mutants and coverage of releases 1.4 and 2.2. The record is
+[runs/19_release_2_2.rst](runs/19_release_2_2.rst). Known weaknesses are listed in the records: hold at FF and
 the SRAM pins sit close to their bounds as in release 2.1, the new bench
 runs check the beat order only with `m_cov_tready` held high and compute
 the expected covariance of the held symbol in the bench rather than the
