@@ -34,7 +34,9 @@ signoff-lp-fix` builds releases 1.2, 1.3 and 2.1 beside it, holds them to
 their checksums, signs it off with `signoff/chest_lp_fix.toml` and runs the
 own checks. The plan's section Start and status fix (releases 1.4 and 2.2)
 in [doc/plan.rst](doc/plan.rst) gives the change, and
-[runs/18_start_fix.rst](runs/18_start_fix.rst) the runs.
+[runs/18_start_fix.rst](runs/18_start_fix.rst) the runs. Every script and
+patch of the earlier ECOs and metal fixes still runs in these builds, since
+each fix is made on the layout that they produce.
 
 The figures below are from run 62, the whole sign-off `signoff run
 signoff/chest_lp_fix.toml --record` and the own checks on the code of
