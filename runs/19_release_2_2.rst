@@ -72,10 +72,22 @@ Release 2.2 is signed off: ``make signoff-lp-fix`` and ``--release`` gave
 SIGNOFF PASS from a clean clone, with every own check, and its layout is
 run 62's byte for byte.
 
+4. ``make signoff-fix`` on the same clone, pulled to ``cdb3273`` (records
+   only): synthesis and the wide base again, release 1.3's fix and the
+   start and status fix rebuilt byte for byte, the whole sign-off of
+   ``signoff/chest_fix.toml`` and the own checks. It exited 0 after 36
+   minutes (``wide/signoff_run65.txt``, ``wide/own_checks_run65.txt``):
+
+   .. code-block:: text
+
+      PASS  record       18 of 18 items passed, 0 s
+      figures: ... power_mw=99.952 period_ns=0.8138 setup_slack_ns=0.016897 hold_slack_ns=0.011875 ...
+      SIGNOFF PASS chest_fix: 31 passed; not applicable: antenna, rebuilt, levels
+
 Not run
 -------
 
-``make signoff-fix`` and ``make signoff-compact-fix`` were not run on the
-clone, nor ``--release`` on releases 1.4's configurations, for want of time
-in the session. Release 1.4 rests on the whole sign-offs of runs 63 and 64,
-whose layouts the clone rebuilt byte for byte.
+``make signoff-compact-fix`` was not run on the clone, nor ``--release`` on
+release 1.4's configurations, for want of time in the session. The compact
+fix of release 1.4 rests on run 64's whole sign-off, whose layout the clone
+rebuilt byte for byte.

@@ -96,9 +96,12 @@ setup +16.9 ps at SS, hold +11.9 ps at FF and 1.09% of drop (estimates),
 and run 64 the compact fix at +19.5 ps, +10.5 ps and 1.08%: SIGNOFF PASS with
 30 checks each, every own check passing, the LEF byte for byte release
 1.3's and the cells of release 1.3's own fix kept. The clean clone of run 65
-built both layouts byte for byte as runs 63 and 64 signed them off, but `make
-signoff-fix`, `make signoff-compact-fix` and `--release` were not run on it,
-so release 1.4 rests on runs 63 and 64.
+built both layouts byte for byte as runs 63 and 64 signed them off, and
+`make signoff-fix` on it gave **SIGNOFF PASS** (31 checks, the record among
+them) with every own check passing, so the wide fix is signed off from a
+clean clone. `make signoff-compact-fix` and `--release` on release 1.4's
+configurations were not run for want of time, so the compact fix rests on
+run 64.
 
 ## Release 2.1
 
