@@ -166,18 +166,21 @@ SFIX_BASE ?= $(MFIX_BUILD)
 SFIX_BUILD ?= $(BASE_BUILD)/sfix
 SFIX_MAP = $(SFIX_BUILD)/map
 SFIX_LAYOUT ?= OUTLINE=$(OUTLINE)
+# The script that writes the edits, scripts/$(SFIX_ECO)_eco.py; the busy
+# status fix below names its own
+SFIX_ECO ?= start
 
 sfix: $(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb
 	$(MAKE) $(SFIX_LAYOUT) LAYOUT_BUILD=$(SFIX_BUILD) -o $(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb finish views
 
-$(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb: $(SFIX_BASE)/final/$(LAYOUT_DESIGN).odb scripts/start_eco.py scripts/logic_sim.py \
-        scripts/netlist.py flow/sfix.tcl $(MFIX_SCRIPTS) $(LAYOUT_SDCS)
+$(SFIX_BUILD)/route/$(LAYOUT_DESIGN).odb: $(SFIX_BASE)/final/$(LAYOUT_DESIGN).odb scripts/$(SFIX_ECO)_eco.py scripts/start_eco.py \
+        scripts/logic_sim.py scripts/netlist.py flow/sfix.tcl $(MFIX_SCRIPTS) $(LAYOUT_SDCS)
 	rm -rf $(SFIX_BUILD)
 	mkdir -p $(SFIX_MAP) $(SFIX_BUILD)/route
-	python3 scripts/start_eco.py --netlist $(SFIX_BASE)/final/$(LAYOUT_DESIGN).v --def $(SFIX_BASE)/final/$(LAYOUT_DESIGN).def \
+	python3 scripts/$(SFIX_ECO)_eco.py --netlist $(SFIX_BASE)/final/$(LAYOUT_DESIGN).v --def $(SFIX_BASE)/final/$(LAYOUT_DESIGN).def \
 	    --lib $(MFIX_LIBS) --tcl $(SFIX_MAP)/connect.tcl --record $(SFIX_MAP)/mapping.tsv \
-	    | tee $(SFIX_MAP)/start_eco.log
-	@grep -q "^start_eco: PASS" $(SFIX_MAP)/start_eco.log
+	    | tee $(SFIX_MAP)/$(SFIX_ECO)_eco.log
+	@grep -q "^$(SFIX_ECO)_eco: PASS" $(SFIX_MAP)/$(SFIX_ECO)_eco.log
 	LAYOUT_BUILD=$(SFIX_BUILD) SFIX_BASE=$(SFIX_BASE) SFIX_CONNECT=$(SFIX_MAP)/connect.tcl \
 	    $(call run_stage,flow/sfix.tcl,$(SFIX_BUILD)/route/sfix.log)
 
@@ -210,3 +213,71 @@ signoff-compact-fix:
 	$(call signoff_fix_recipe,compact,signoff/chest_compact_fix.toml,build/compact/sfix)
 
 .PHONY: sfix signoff-fix signoff-compact-fix
+
+# Busy status fix (releases 1.5 and 2.3)
+#
+# The patches in eco/busy/ make SLOT_BUSY and SYMBOL_BUSY count a unit that
+# the start and status fix parks as held, while the adoption still sees the
+# path as idle. They go on top of the start and status fix in the copies
+# under $(BFIX_DIR), the reference of the outlines' second fix in metal, and
+# lp/lp.mk puts them on the spin's.
+BFIX_RTL_PATCH = eco/busy/rtl.patch
+BFIX_PATCHES = $(BFIX_RTL_PATCH) $(wildcard eco/busy/bench.patch)
+BFIX_RUNS = $(wildcard eco/busy/bench_runs.txt)
+BFIX_DIR = build/v2busy
+BFIX_SYNTH = $(BFIX_DIR)/synth/$(TOP).v
+
+busy-sources: $(BFIX_DIR)/design.json
+
+$(BFIX_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(START_PATCHES) $(BFIX_PATCHES) $(START_RUNS) $(BFIX_RUNS) \
+        $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "busy: patching copies of the RTL, bench and model in $(BFIX_DIR)"
+	rm -rf $(BFIX_DIR)/rtl $(BFIX_DIR)/tb $(BFIX_DIR)/model
+	mkdir -p $(BFIX_DIR)
+	cp -r rtl tb model $(BFIX_DIR)/
+	set -e; for p in $(V2_PATCHES) $(START_PATCHES) $(BFIX_PATCHES); do echo "busy: $$p"; patch -s -p1 -d $(BFIX_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(BFIX_DIR) \
+	    $(foreach runs,$(wildcard eco/bench_runs.txt) $(START_RUNS) $(BFIX_RUNS),--runs $(runs)) --out $@
+
+busy-synth: $(BFIX_SYNTH)
+
+$(BFIX_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(START_RTL_PATCH) $(BFIX_RTL_PATCH) tools/synth.tcl $(SDC_FILE) | $(BFIX_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(BFIX_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(BFIX_DIR)/synth
+
+# Put the fix on release 1.4's routed layout of an outline: two gates beside
+# each status register, and the touched nets routed
+BFIX_BUILD = $(BASE_BUILD)/bfix
+
+bfix:
+	$(MAKE) OUTLINE=$(OUTLINE) SFIX_BASE=$(SFIX_BUILD) SFIX_BUILD=$(BFIX_BUILD) SFIX_ECO=busy sfix
+
+# Whole sign-off of an outline's busy status fix: releases 1.3 and 1.4
+# rebuilt, each on the layout before it, the fix, the sign-off command and
+# the own checks. The floorplan check reads release 1.2's placed DEF, which
+# none of the fixes moves.
+define signoff_busy_recipe
+	@echo "signoff: $(1) releases 1.3 and 1.4 rebuilt, busy status fix, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) OUTLINE=$(1) finish
+	$(MAKE) v2-synth
+	$(MAKE) OUTLINE=$(1) mfix
+	$(MAKE) fix-sources
+	$(MAKE) fix-synth
+	$(MAKE) OUTLINE=$(1) sfix
+	$(MAKE) busy-sources
+	$(MAKE) busy-synth
+	$(MAKE) OUTLINE=$(1) bfix
+	status=0; \
+	signoff run $(2) || status=1; \
+	$(MAKE) OUTLINE=$(1) -k check-floorplan || status=1; \
+	$(MAKE) OUTLINE=$(1) LAYOUT_BUILD=$(3) -k $(SFIX_OWN_CHECKS) || status=1; \
+	exit $$status
+endef
+
+signoff-busy:
+	$(call signoff_busy_recipe,wide,signoff/chest_busy.toml,build/bfix)
+
+signoff-compact-busy:
+	$(call signoff_busy_recipe,compact,signoff/chest_compact_busy.toml,build/compact/bfix)
+
+.PHONY: busy-sources busy-synth bfix signoff-busy signoff-compact-busy

@@ -1,4 +1,4 @@
-# Start and status fix on a routed layout
+# Fix in a few cells on a routed layout
 
 source [file join [file dirname [file normalize [info script]]] open.tcl]
 source [file join $flow_dir clocks.tcl]
@@ -42,7 +42,7 @@ proc sfix_cell {name master_name x y} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-    incr ::sfix_cells
+    lappend ::sfix_new $name
 }
 
 # Mapping commands
@@ -95,7 +95,7 @@ set base_nets [dict size $signatures]
 # Add the cells and reconnect the pins, pricing the new nets by their global routes
 global_route -start_incremental
 set sfix_connections 0
-set sfix_cells 0
+set sfix_new {}
 set sfix_untouched {}
 source $::env(SFIX_CONNECT)
 foreach object [lsort -unique $sfix_untouched] {
@@ -106,7 +106,7 @@ global_connect
 # Settle the new cells into the rows beside their registers, every other cell held
 set held {}
 foreach inst [$block getInsts] {
-    if {![string match sfix_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[lsearch -exact $sfix_new [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -117,7 +117,7 @@ foreach inst $held {
 }
 check_placement
 global_route -end_incremental
-puts "sfix: $sfix_cells cells added and $sfix_connections connections made after [expr {[clock seconds] - $stage_start}] s"
+puts "sfix: [llength $sfix_new] cells added and $sfix_connections connections made after [expr {[clock seconds] - $stage_start}] s"
 
 # Take the wires off each net whose pins changed, so that the router lays it again
 set touched {}

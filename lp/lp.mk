@@ -170,3 +170,67 @@ lp-gates-only-power:
 	signoff run signoff/chest_lp.toml --only power -D build=build/lp_gates --out build/signoff/lp_gates_only_power
 
 .PHONY: lp-gates-only lp-gates-only-power
+
+# Sources of release 2.3: release 2.2's with the busy status fix on top, the
+# reference of the spin's second fix in metal
+LPBUSY_DIR = build/v2lpbusy
+LPBUSY_SYNTH = $(LPBUSY_DIR)/synth/$(TOP).v
+
+lpbusy-sources: $(LPBUSY_DIR)/design.json
+
+$(LPBUSY_DIR)/design.json: design.json $(V2_SOURCES) $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES) $(BFIX_PATCHES) $(START_RUNS) $(BFIX_RUNS) \
+        $(wildcard eco/bench_runs.txt) scripts/v2_design.py
+	@echo "lp: patching copies of the RTL, bench and model in $(LPBUSY_DIR)"
+	rm -rf $(LPBUSY_DIR)/rtl $(LPBUSY_DIR)/tb $(LPBUSY_DIR)/model
+	mkdir -p $(LPBUSY_DIR)
+	cp -r rtl tb model $(LPBUSY_DIR)/
+	set -e; for p in $(V2_PATCHES) $(LP_PATCHES) $(START_PATCHES) $(BFIX_PATCHES); do echo "lp: $$p"; patch -s -p1 -d $(LPBUSY_DIR) --no-backup-if-mismatch < $$p; done
+	python3 scripts/v2_design.py --design design.json --dir $(LPBUSY_DIR) \
+	    $(foreach runs,$(wildcard eco/bench_runs.txt) $(START_RUNS) $(BFIX_RUNS),--runs $(runs)) --out $@
+
+lpbusy-synth: $(LPBUSY_SYNTH)
+
+$(LPBUSY_SYNTH): $(RTL_FILES) $(V2_PATCHES) $(LP_PATCHES) $(START_RTL_PATCH) $(BFIX_RTL_PATCH) tools/synth.tcl tools/synth_lp.tcl lp/synth.mk $(SDC_FILE) | $(LPBUSY_DIR)/design.json
+	$(MAKE) synth RTL_FILES="$(addprefix $(LPBUSY_DIR)/,$(RTL_FILES))" SYNTH_DIR=$(LPBUSY_DIR)/synth \
+	    SYNTH_HOOK=tools/synth_lp.tcl SYNTH_GATE_MIN_BITS=$(LP_GATE_MIN_BITS) SYNTH_GATE_MAX_BITS=$(LP_GATE_MAX_BITS) \
+	    SYNTH_GATE_EXCEPT="$(LP_GATE_EXCEPT)" SYNTH_POWER_WEIGHT=$(LP_POWER_WEIGHT)
+
+# Put the busy status fix on release 2.2's routed layout
+LPBUSY_BUILD = build/lp_bfix
+
+lp-bfix:
+	$(MAKE) OUTLINE=compact SFIX_BASE=$(LPFIX_BUILD) SFIX_BUILD=$(LPBUSY_BUILD) SFIX_ECO=busy \
+	    SFIX_LAYOUT="OUTLINE=compact LAYOUT_NETLIST=$(LP_NETLIST) SLACK_MACRO_GATES=10" sfix
+
+# Whole sign-off of release 2.3: releases 1.2, 1.3 and 2.1 built beside each
+# other, release 2.2's fix on 2.1, the busy status fix on 2.2, the sign-off
+# command and the own checks
+signoff-lp-busy:
+	@echo "signoff: releases 1.2, 1.3, 2.1 and 2.2, the busy status fix on 2.2, sign-off and the own checks"
+	$(MAKE) synth
+	$(MAKE) v2-sources
+	$(MAKE) lp-sources
+	$(MAKE) lpfix-sources
+	$(MAKE) lpbusy-sources
+	$(MAKE) OUTLINE=compact finish
+	mkdir -p $(LP_DIR)
+	$(MAKE) lp > $(LP_DIR)/lp.log 2>&1 & spin=$$!; \
+	$(MAKE) release-build > $(LP_DIR)/release_build.log 2>&1 & releases=$$!; \
+	$(MAKE) lpfix-synth > $(LP_DIR)/lpfix_synth.log 2>&1 & reference=$$!; \
+	$(MAKE) lpbusy-synth > $(LP_DIR)/lpbusy_synth.log 2>&1 & busy=$$!; \
+	status=0; \
+	wait $$spin || { echo "signoff: the spin's build failed, see $(LP_DIR)/lp.log"; status=1; }; \
+	wait $$releases || { echo "signoff: the build of releases 1.2 and 1.3 failed, see $(LP_DIR)/release_build.log"; status=1; }; \
+	wait $$reference || { echo "signoff: release 2.2's synthesis failed, see $(LP_DIR)/lpfix_synth.log"; status=1; }; \
+	wait $$busy || { echo "signoff: the fixed RTL's synthesis failed, see $(LP_DIR)/lpbusy_synth.log"; status=1; }; \
+	exit $$status
+	$(MAKE) lp-sfix
+	$(MAKE) lp-bfix
+	status=0; \
+	signoff run signoff/chest_lp_busy.toml || status=1; \
+	$(MAKE) $(LP_LAYOUT) -k check-floorplan || status=1; \
+	$(MAKE) OUTLINE=compact LAYOUT_BUILD=$(LPBUSY_BUILD) LAYOUT_NETLIST=$(LP_NETLIST) SLACK_MACRO_GATES=10 \
+	    BUSY_RTL=$(LPBUSY_DIR)/rtl -k $(LPFIX_OWN_CHECKS) || status=1; \
+	exit $$status
+
+.PHONY: lpbusy-sources lpbusy-synth lp-bfix signoff-lp-busy
