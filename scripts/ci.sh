@@ -41,9 +41,14 @@ step v2-function signoff run signoff/chest_eco.toml --only lock,design,bench --o
 step v2-compact-function signoff run signoff/chest_compact_eco.toml --only lock,design,bench --out build/signoff/ci_v2_compact_function
 
 # Patch the copies of release 1.4: version 2 with the start and status fix,
-# and run its bench, mutants and coverage
+# and run its bench
 step fix-sources make fix-sources
-step fix-function signoff run signoff/chest_fix.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_fix_function
+step fix-function signoff run signoff/chest_fix.toml --only lock,design,bench --out build/signoff/ci_fix_function
+
+# Patch the copies of release 1.5: release 1.4 with the busy status fix, and
+# run its bench, mutants and coverage
+step busy-sources make busy-sources
+step busy-function signoff run signoff/chest_busy.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_busy_function
 
 # Patch the spin's copies: version 2 with the power patches
 step lp-sources make lp-sources
@@ -68,12 +73,17 @@ step lp-spares make spare-report OUTLINE=compact LAYOUT_BUILD=build/lp
 step lp-function signoff run signoff/chest_lp.toml --only lock,design,bench --out build/signoff/ci_lp_function
 
 # Patch the copies of release 2.2: the spin's with the start and status fix,
-# and run its bench, mutants and coverage
+# and run its bench
 step lpfix-sources make lpfix-sources
-step lpfix-function signoff run signoff/chest_lp_fix.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_lpfix_function
+step lpfix-function signoff run signoff/chest_lp_fix.toml --only lock,design,bench --out build/signoff/ci_lpfix_function
+
+# Patch the copies of release 2.3: release 2.2's with the busy status fix,
+# and run its bench, mutants and coverage
+step lpbusy-sources make lpbusy-sources
+step lpbusy-function signoff run signoff/chest_lp_busy.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_lpbusy_function
 
 # Prove the engine's surviving mutant equivalent on the delivered RTL
-step busy-proof make busy-proof BUSY_RTL=build/v2lpfix/rtl
+step busy-proof make busy-proof BUSY_RTL=build/v2lpbusy/rtl
 
 echo
 if [ ${#failures[@]} -gt 0 ]; then
