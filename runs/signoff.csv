@@ -15,6 +15,22 @@ chest,setup_slack_ns,0.017004
 chest,synth_cells,40039
 chest,timed_endpoints,45274
 chest,wire_length_um,549903
+chest_busy,bench_slot_cycles,21708
+chest_busy,bench_symbol_cycles,15741
+chest_busy,cell_area_um2,8678.38
+chest_busy,core_area_um2,59204.1
+chest_busy,die_area_um2,63502.1
+chest_busy,die_aspect,1.2
+chest_busy,excepted_endpoints,126
+chest_busy,exceptions,23
+chest_busy,hold_slack_ns,0.012161
+chest_busy,max_delays_ns,15.6276
+chest_busy,period_ns,0.8138
+chest_busy,power_mw,99.9525
+chest_busy,setup_slack_ns,0.016895
+chest_busy,synth_cells,40357
+chest_busy,timed_endpoints,45282
+chest_busy,wire_length_um,551773
 chest_compact,bench_slot_cycles,21708
 chest_compact,bench_symbol_cycles,15741
 chest_compact,cell_area_um2,8518.29
@@ -30,6 +46,21 @@ chest_compact,setup_slack_ns,0.01946
 chest_compact,synth_cells,40039
 chest_compact,timed_endpoints,45242
 chest_compact,wire_length_um,514263
+chest_compact_busy,bench_slot_cycles,21708
+chest_compact_busy,bench_symbol_cycles,15741
+chest_compact_busy,cell_area_um2,8521.44
+chest_compact_busy,core_area_um2,40864.2
+chest_compact_busy,die_area_um2,52595.4
+chest_compact_busy,excepted_endpoints,126
+chest_compact_busy,exceptions,23
+chest_compact_busy,hold_slack_ns,0.010466
+chest_compact_busy,max_delays_ns,15.6276
+chest_compact_busy,period_ns,0.8138
+chest_compact_busy,power_mw,99.5437
+chest_compact_busy,setup_slack_ns,0.018719
+chest_compact_busy,synth_cells,40357
+chest_compact_busy,timed_endpoints,45250
+chest_compact_busy,wire_length_um,515550
 chest_compact_eco,bench_slot_cycles,21708
 chest_compact_eco,bench_symbol_cycles,15741
 chest_compact_eco,cell_area_um2,8518.29
@@ -107,6 +138,21 @@ chest_lp,setup_slack_ns,0.018139
 chest_lp,synth_cells,38757
 chest_lp,timed_endpoints,45468
 chest_lp,wire_length_um,523743
+chest_lp_busy,bench_slot_cycles,21708
+chest_lp_busy,bench_symbol_cycles,15741
+chest_lp_busy,cell_area_um2,8422.52
+chest_lp_busy,core_area_um2,40864.2
+chest_lp_busy,die_area_um2,52595.4
+chest_lp_busy,excepted_endpoints,126
+chest_lp_busy,exceptions,23
+chest_lp_busy,hold_slack_ns,0.010722
+chest_lp_busy,max_delays_ns,15.6276
+chest_lp_busy,period_ns,0.8138
+chest_lp_busy,power_mw,70.1524
+chest_lp_busy,setup_slack_ns,0.017524
+chest_lp_busy,synth_cells,38119
+chest_lp_busy,timed_endpoints,45472
+chest_lp_busy,wire_length_um,524441
 chest_lp_fix,bench_slot_cycles,21708
 chest_lp_fix,bench_symbol_cycles,15741
 chest_lp_fix,cell_area_um2,8422.22
