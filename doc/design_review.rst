@@ -549,3 +549,16 @@ and the runs are in ``runs/18_start_fix.rst``.
        beside its driver, and the last cell before each register is SLVT.
        The compact fix's worst path is the base's again.
      - Run 60 against runs 61 and 64: the views check within 1.1 ps
+   * - 40. The start and status fix parks the unit that a TUSER beat begins
+       in HUNT, which is not busy, so that the path adopts. The core
+       control registered SLOT_BUSY and SYMBOL_BUSY from the same busy
+       terms, so both fell for two ``clk`` cycles across the beat, and a
+       STATUS read whose synchronizer sampled that window showed the path
+       as holding nothing (0x117, and 0x20F or 0x70F) while it held a unit.
+       No data and no adoption was wrong.
+     - minor
+     - The anchor store and the residual buffer bring out their flag
+       registers, and the status registers take the busy term or the flag.
+       The adoption still reads the busy term alone.
+     - The status sweep of ``held_start`` (STATUS read back to back across
+       the beat at 40 phases of ``clk`` against ``pclk``, both paths)

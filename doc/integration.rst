@@ -849,3 +849,35 @@ registers and stay on their scan chains; the other spares are unused.
 and ``make sfix`` release 1.4's into ``build/sfix/views/`` and
 ``build/compact/sfix/views/``. Their views checks passed within 1.47, 0.71
 and 1.09 ps.
+
+Busy status fix (releases 2.3 and 1.5)
+--------------------------------------
+
+Releases 2.3 and 1.5 are releases 2.2 and 1.4 with the busy status fix.
+SLOT_BUSY and SYMBOL_BUSY stay 1 across the TUSER beat that ends a held
+slot or symbol, where releases 2.2 and 1.4 read them as 0 for two ``clk``
+cycles while the path held the new unit. Software that polls STATUS for an
+idle path no longer sees one there. Nothing else of the function, ports or
+registers changes, and INFO reads version 2.
+
+Release 2.3 goes in place of release 2.2 (or 2.1, 2.0, or 1.3's compact
+block), and release 1.5 in place of release 1.4 in either outline. Each
+keeps its base's placement, clock tree, pins, grid and abstract
+(``chest.lef`` byte for byte the base's). Four cells were added, and the
+figures of runs 66 to 68 (``runs/20_busy_fix.rst``) are these:
+
+======================== ================= ================= =================
+Figure                   Release 2.3       Release 1.5 wide  Release 1.5
+                                                             compact
+======================== ================= ================= =================
+Setup at SS              +17.5 ps          +16.9 ps          +18.7 ps
+Hold at FF               +10.7 ps          +12.2 ps          +10.5 ps
+Power at TT              70.152 mW         99.953 mW         99.544 mW
+Drop, worse rail         0.78%             1.09%             1.08%
+======================== ================= ================= =================
+
+The spin's SRAM clock pins are release 2.2's within 0.004 ps. ``make
+lp-bfix`` writes release 2.3's views into ``build/lp_bfix/views/``, and
+``make bfix`` release 1.5's into ``build/bfix/views/`` and
+``build/compact/bfix/views/``. Their views checks passed within 1.48, 0.83
+and 1.08 ps.

@@ -307,7 +307,10 @@ version 2 by a change in metal layers only on release 1.2's layouts. Releases
 1.4 and 2.2 add the start and status fix: a start that waits for a held slot
 or symbol is adopted when a TUSER beat ends that unit (see Start), and STATUS
 reads the running core in the first access after an APB reset. Releases 1.3
-to 2.1 lack it.
+to 2.1 lack it. In releases 1.4 and 2.2, SLOT_BUSY and SYMBOL_BUSY fall for
+two ``clk`` cycles after the TUSER beat that ends a held unit, so a STATUS
+read there can give 0 while the path holds the new unit. Releases 1.5 and
+2.3 mend this, and keep the bits as the table above gives them.
 
 APB timing
 ~~~~~~~~~~

@@ -952,9 +952,11 @@ that computes it:
   new symbol's first, parks in HUNT, which is not busy, and sets a new
   register, ``parked``, so the covariance path adopts. The restart with
   ``parked`` set goes to INSIDE, and the symbol's further beats are counted
-  under the new N.
+  under the new N. SYMBOL_BUSY still shows the parked symbol as held in
+  releases 1.5 and 2.3 (section Busy status fix below), and not in 1.4 and 2.2.
 - The anchor store does the same with a new register, ``opened``, and its
-  restart goes to IN.
+  restart goes to IN. SLOT_BUSY shows the parked slot as SYMBOL_BUSY does
+  the symbol.
 - Each path's ready closes with the parking beat and opens a cycle after
   the restart that resumes the unit.
 - The state registers keep their old codes, because a netlist may treat an
@@ -1035,3 +1037,80 @@ Nets routed again            66                64                68
 The two cells removed and two of those added are the spare flops under the
 names of the flag registers. Every abstract is byte for byte its base's,
 and no SRAM clock pin or register moved.
+
+Busy status fix (releases 1.5 and 2.3)
+--------------------------------------
+
+Releases 1.5 and 2.3 mend a fault of the start and status fix (design
+review, finding 40). The core control registered SLOT_BUSY and SYMBOL_BUSY
+from the busy terms that the adoption reads, which leave a parked unit out,
+so both bits fell for two ``clk`` cycles after the TUSER beat that ends a
+held unit. Release 1.5 is the fix on release 1.4's layouts of both
+outlines, and release 2.3 the fix on release 2.2's, each by an ECO on the
+routed database. The runs are in ``runs/20_busy_fix.rst``.
+
+The patch
+~~~~~~~~~
+
+``eco/busy/rtl.patch`` goes on top of the start and status fix, in copies
+under ``build/v2busy`` and ``build/v2lpbusy``. The anchor store and the
+residual buffer bring their flag registers out (``unit_parked``), and the
+core control registers ``anchor_busy | anchor_parked`` into
+``slot_busy_reg`` and ``cov_busy | cov_parked`` into ``symbol_busy_reg``.
+The adoption terms ``anchor_go`` and ``cov_go`` still read the busy terms
+alone, so a parked unit is adopted as before and STATUS shows it as held.
+
+The ECO
+~~~~~~~
+
+``scripts/busy_eco.py`` adds two cells for each path: an inverter beside
+the flag register, which drives the wire to the core control (85 to 110 um
+on the covariance path), and an AO21 beside the status register, which ORs
+the flag, gated by the core reset, into the old next state. The script
+takes the reset only from a net whose gates reach back to the core reset
+register and the scan bypass alone. The covariance busy term is 1 on nearly
+every random register state, so on the patterns other nets look like the
+reset. For the same reason the script checks the new next states with the
+old ones cut free. It writes the edits only if they match, and fails on a
+netlist without the flag registers.
+
+``flow/sfix.tcl`` makes the edits as it does for the start and status fix.
+It now holds every cell that its own run did not add, so that the start
+fix's cells stay where they are. With that change it still rebuilds
+release 2.2's routed database byte for byte.
+
+Sign-off
+~~~~~~~~
+
+``signoff/chest_busy.toml``, ``signoff/chest_compact_busy.toml`` and
+``signoff/chest_lp_busy.toml`` take the patched RTL's design file and
+netlist (not laid out) and freeze the pins, outline and supply layers of
+release 1.4 or 2.2. Every target of the base's release stays. ``make
+signoff-busy``, ``make signoff-compact-busy`` and ``make signoff-lp-busy``
+rebuild each from a clean checkout, with every earlier release on the
+layout before it, and run the own checks.
+
+Result
+~~~~~~
+
+Runs 66 to 68 passed the whole sign-off and every own check on the working
+build, and run 69 signed release 2.3 off from a clean clone. The fix leaves
+every target of its base's release within a picosecond:
+
+============================ ================= ================= =================
+Figure                       Spin (2.2 / 2.3)  Wide (1.4 / 1.5)  Compact (1.4 / 1.5)
+============================ ================= ================= =================
+Setup at SS                  +17.5 / +17.5 ps  +16.9 / +16.9 ps  +19.5 / +18.7 ps
+Hold at FF                   +10.7 / +10.7 ps  +11.9 / +12.2 ps  +10.5 / +10.5 ps
+Power at TT                  70.152 / 70.152   n/a               n/a
+                             mW
+Drop, worse rail             0.78 / 0.78%      1.09 / 1.09%      1.08 / 1.08%
+Cells added                  4                 4                 4
+Nets routed again            9                 10                9
+============================ ================= ================= =================
+
+The compact outline's worst setup path is release 1.4's, from
+``m_cov_tready`` to the covariance output stage's TLAST register, 0.8 ps
+slower. The wide outline's worst hold path at FF moved from the
+``m_cov_tready`` port paths to the interpolator. Neither change was traced
+further. Every abstract is byte for byte its base's.

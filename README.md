@@ -11,97 +11,118 @@ design: the wide die (276.048 x 230.040 um) and a compact die
 (228.636 x 230.040 um, 17% smaller), which both build from this main. A
 low-power spin of the compact block, `chest_lp`, synthesizes interface
 version 2 with clock gates inferred and lays it out anew in the compact die.
-Releases 2.2 (the spin) and 1.4 (both outlines) carry the start and status
-fix, by an ECO on the routed layouts of releases 2.1 and 1.3.
+Releases 2.3 (the spin) and 1.5 (both outlines) carry the start and status
+fix and the busy status fix, by ECOs on the routed layouts of releases 2.1
+and 1.3.
 
 | Wide outline | Compact outline | Low-power spin |
 |---|---|---|
 | ![Routed layout, wide outline](runs/layout.png) | ![Routed layout, compact outline](runs/layout_compact.png) | ![Routed layout, low-power spin](runs/layout_lp.png) |
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is the low-power spin of release 2.1 with the start and status
-fix: a start that waits for a held slot or symbol is now adopted when a
-TUSER beat ends that unit, and the first access after an APB reset reads
-the running core (before, PENDING could stay 1 for good and a start there
-got PSLVERR). The fix is `eco/start/rtl.patch` on top of the power patches,
-made on release 2.1's routed layout by an ECO: 35 cells beside the
-registers that they feed, two spare flops taken as the new flag registers,
-12 gate inputs moved to the core reset, and 66 nets routed again. The
-placement, clock tree, pins, grid and abstract are release 2.1's, so it
-goes in place of release 2.1, 2.0 or 1.3's compact block. `make
-signoff-lp-fix` builds releases 1.2, 1.3 and 2.1 beside it, holds them to
-their checksums, signs it off with `signoff/chest_lp_fix.toml` and runs the
-own checks. The plan's section Start and status fix (releases 1.4 and 2.2)
-in [doc/plan.rst](doc/plan.rst) gives the change, and
-[runs/18_start_fix.rst](runs/18_start_fix.rst) the runs. Every script and
+Release 2.3 is the low-power spin of release 2.2 with the busy status fix:
+SLOT_BUSY and SYMBOL_BUSY now stay 1 across the TUSER beat that ends a held
+slot or symbol, where release 2.2 read them as 0 for two `clk` cycles while
+the path held the new unit. The fix is `eco/busy/rtl.patch` on top of
+release 2.2's patches, made on release 2.2's routed layout by an ECO: four
+cells (an inverter beside each flag register and an AO21 beside each
+status register) and 9 nets routed again. The placement, clock tree, pins,
+grid and abstract are release 2.2's, so it goes in place of release 2.2,
+2.1, 2.0 or 1.3's compact block. `make signoff-lp-busy` builds releases
+1.2, 1.3, 2.1 and 2.2 beside it, holds the first three to their checksums,
+signs it off with `signoff/chest_lp_busy.toml` and runs the own checks. The
+plan's section Busy status fix (releases 1.5 and 2.3) in
+[doc/plan.rst](doc/plan.rst) gives the change, and
+[runs/20_busy_fix.rst](runs/20_busy_fix.rst) the runs. Every script and
 patch of the earlier ECOs and metal fixes still runs in these builds, since
 each fix is made on the layout that they produce.
 
-The figures below are from run 62, the whole sign-off `signoff run
-signoff/chest_lp_fix.toml --record` and the own checks on the code of
-commit `c2045a8` (the commits after it add records and documents only). Sign-off marks as estimates every figure that rests on
-the SRAMs' typical-only timing views or their stated power: power, drop
-and every setup and hold slack on a path to or from a macro.
+The figures below are from run 66, the whole sign-off `signoff run
+signoff/chest_lp_busy.toml --record` and the own checks on the code of
+commit `f085576` (the commits after it add records and documents
+only). Sign-off marks as estimates every figure that rests on the SRAMs'
+typical-only timing views or their stated power: power, drop and every
+setup and hold slack on a path to or from a macro.
 
-| Target | Aim | Run 62 | State |
+| Target | Aim | Run 66 | State |
 |---|---|---|---|
-| Function | the fixed RTL, its twelve bench runs | the bench, gate-level simulation and equivalence of the final netlist pass; `held_start` and `apb_reset_status` fail on release 2.1's RTL | met |
-| Power on the workload at TT | at most 75.0 mW | 70.152 mW, estimate (release 2.1: 70.152 mW) | met |
+| Function | the fixed RTL, its twelve bench runs | the bench, gate-level simulation and equivalence of the final netlist pass; the status sweep of `held_start` fails on release 2.2's RTL and netlists | met |
+| Power on the workload at TT | at most 75.0 mW | 70.152 mW, estimate (release 2.2: 70.152 mW) | met |
 | Core clock | 1228.8 MHz, 25 ps setup uncertainty, 5% OCV, gating checks included | setup +17.5 ps at SS, estimate | met |
 | Hold | at SS, and at least +10.0 ps at FF, ports included | +10.7 ps at FF, +32.6 ps at SS, estimates | met |
 | Port budgets | west 366 ps, east 530 ps, APB 4 ns, from the mean clock arrival | every port path met in both modes; least port hold at FF +14.1 ps (APB inputs), least port setup at SS +14.6 ps (detector TREADY inputs, `make slack-report`) | met |
 | Port registers | within 30 ps of the mean clock arrival | 10.4 ps at most (`make arrival-check`) | met |
-| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.91, +3.14 ps at SS, TT and FF | met |
-| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | at most 4.51 ps at SS, 3.43 ps at FF | met |
+| Mean clock arrival | within 5 ps of release 1.3's (293.5, 220.6, 179.8 ps) | -0.99, +1.92, +3.14 ps at SS, TT and FF | met |
+| SRAM clock pins | within 5 ps of release 2.0's at SS and FF | within 0.004 ps of release 2.2's, at most 4.51 ps from 2.0's at SS and 3.43 ps at FF | met |
 | SRAM gate enables | met at SS, hold at FF, no port in the cycle | setup +146.9 ps at SS, hold +128.8 ps at FF, no port path | met |
 | SLVT | at most 35% | 12.7% | met |
-| Cells | within the ceiling | 38,662 logic cells of the 98,000 planned, 56,098 placed | met |
+| Cells | within the ceiling | 38,079 logic cells in the patched RTL's netlist of the 98,000 planned, 56,102 placed | met |
 | Layers, routing | signals on M1 to M7, no violation | 0 nets above M7, 0 router violations, 0 opens, 0 shorts | met |
 | DRC deck | clean on its windows | 0 judged markers; the `--seed` draws of release 2.1 were not run again | met |
 | Drop | at most 2.0% per rail | 0.78% on the worse rail, estimate | met |
 | Slot and symbol goals | as the specification | 21,708 and 15,741 cycles, each from the edge that takes the first anchor or residual beat to the edge that takes the last matrix or covariance beat | met |
-| Frozen pins, outline, grid layers | unchanged from release 2.1 | 0 changes (sign-off's frozen check) | met |
-| Abstract | byte for byte 2.1's LEF | equal (`cmp`) | met |
+| Frozen pins, outline, grid layers | unchanged from release 2.2 | 0 changes (sign-off's frozen check) | met |
+| Abstract | byte for byte 2.2's LEF | equal (`cmp`) | met |
 | Electrical | sign-off's check, every port buffered | 0 over; every port buffered | met |
-| Hand-off views | views check within 2.0 ps | 1.47 ps apart at SS | met |
+| Hand-off views | views check within 2.0 ps | 1.48 ps apart at SS | met |
 | Spares | spare report | 494 cells, 31 clusters, within 28.7 um | met |
 | Releases 1.2, 1.3 and 2.1 | unchanged | `make release-check` PASS | met |
-| Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`, which also proves the smoother's survivor of other draws) | met |
+| Verification on the patched RTL | 90% of lines and branches, 26 of 30, 14 of 20 mutants | 100% and 100%, 30 of 30, 19 of 20; the survivor proved redundant (`make busy-proof`) | met |
 
-Release 2.2 is commit `1b13568` (later commits change only records and
-documents), and it is **signed off**. From a clean clone of it beside the
-locked limits (run 65), `make signoff-lp-fix` gave **SIGNOFF PASS** (31
-checks passed) with every own check passing, and the figures above;
-`signoff run signoff/chest_lp_fix.toml --release` on the same build gave
-**SIGNOFF PASS** (31 checks). The release check on the same clone passed, so releases
-1.2, 1.3 and 2.1 are unchanged. CI on a clean clone with an empty HOME,
-alone on the machine, passed its 20 steps in 8 min 38 s, with the bench,
-mutants and coverage of releases 1.4 and 2.2. The record is
-[runs/19_release_2_2.rst](runs/19_release_2_2.rst). Known weaknesses are listed in the records: hold at FF and
-the SRAM pins sit close to their bounds as in release 2.1, the new bench
-runs check the beat order only with `m_cov_tready` held high and compute
-the expected covariance of the held symbol in the bench rather than the
-model, and power at SS and FF and further DRC draws were not run again.
+Release 2.3 is commit `f085576` (later commits change only records and
+documents), and it is **signed off**. From a clean clone beside the locked
+limits (run 69), every layout of releases 1.4, 2.2, 1.5 and 2.3 came out byte
+for byte as the working build's, and `make signoff-lp-busy` gave **SIGNOFF
+PASS** (31 checks passed, the record among them) with every own check
+passing and the figures above. `signoff run signoff/chest_lp_busy.toml --release` on the same build gave
+**SIGNOFF PASS** (31 checks). CI on a clean clone with an empty HOME passed
+its 24 steps in 10 min 23 s, with the bench, mutants and coverage of
+releases 1.5 and 2.3, while the release run shared the machine
+(`runs/ci_time_d66934b.txt`). The record is
+[runs/20_busy_fix.rst](runs/20_busy_fix.rst). Known weaknesses are listed
+in the records: hold at FF and the SRAM pins sit close to their bounds as
+in release 2.2, the status sweep runs only with both output TREADYs high
+and at one clock period and does not check when the bits fall, and power
+at SS and FF and further DRC draws were not run again.
+
+## Release 2.2
+
+Release 2.2 is commit `1b13568`: release 2.1 with the start and status fix
+(`eco/start/rtl.patch`), by an ECO of 35 cells and two spare flops on
+release 2.1's routed layout. It was **signed off** from a clean clone (run
+65: `make signoff-lp-fix` and `--release` SIGNOFF PASS), at setup +17.5 ps
+at SS, hold +10.7 ps at FF and 70.152 mW (record
+[runs/19_release_2_2.rst](runs/19_release_2_2.rst), derivation in
+[runs/18_start_fix.rst](runs/18_start_fix.rst)). It has the status fault
+that release 2.3 mends. Main's `make lp-sfix` still builds it, and `make
+signoff-lp-fix` still signs it off.
+
+## Release 1.5
+
+Release 1.5 is the same fix on release 1.4's routed layouts of both
+outlines, by the same ECO (four cells, 9 or 10 nets routed again), with
+release 1.4's placement, clock tree, pins, grid and LEF. `make
+signoff-busy` and `make signoff-compact-busy` rebuild and sign off each with
+`signoff/chest_busy.toml` and `signoff/chest_compact_busy.toml`. Run 67
+signed off the wide fix at setup +16.9 ps at SS, hold +12.2 ps at FF and
+1.09% of drop (estimates), and run 68 the compact fix at +18.7 ps, +10.5 ps
+and 1.08%: SIGNOFF PASS with 30 checks each on the working build, every own
+check passing, and each LEF byte for byte release 1.4's. The clean clone of
+run 69 built both layouts byte for byte as runs 67 and 68 signed them off,
+but `make signoff-busy`, `make signoff-compact-busy` and `--release` on
+release 1.5's configurations were not run from it for want of time, so
+release 1.5 rests on runs 67 and 68.
 
 ## Release 1.4
 
-Release 1.4 is the same fix on release 1.3's routed layouts of both
-outlines, by the same ECO (35 cells beside the registers, two spare flops,
-12 gate inputs moved, about 60 nets routed again), with release 1.3's
-placement, clock tree, pins, grid and LEF. `make signoff-fix` and `make
-signoff-compact-fix` rebuild and sign off each with `signoff/chest_fix.toml`
-and `signoff/chest_compact_fix.toml`. Run 63 signed off the wide fix at
-setup +16.9 ps at SS, hold +11.9 ps at FF and 1.09% of drop (estimates),
-and run 64 the compact fix at +19.5 ps, +10.5 ps and 1.08%: SIGNOFF PASS with
-30 checks each, every own check passing, the LEF byte for byte release
-1.3's and the cells of release 1.3's own fix kept. The clean clone of run 65
-built both layouts byte for byte as runs 63 and 64 signed them off, and
-`make signoff-fix` on it gave **SIGNOFF PASS** (31 checks, the record among
-them) with every own check passing, so the wide fix is signed off from a
-clean clone. `make signoff-compact-fix` and `--release` on release 1.4's
-configurations were not run for want of time, so the compact fix rests on
-run 64.
+Release 1.4 is commit `1b13568` in both outlines: release 1.3 with the
+start and status fix, by the same ECO on release 1.3's routed layouts. The
+wide fix was **signed off** from a clean clone (run 65, `make signoff-fix`
+SIGNOFF PASS) at setup +16.9 ps at SS and hold +11.9 ps at FF; the compact
+fix rests on run 64's whole sign-off (SIGNOFF PASS, +19.5 ps and +10.5 ps),
+since its clean-clone sign-off and `--release` were not run. It has the
+status fault that release 1.5 mends. Main's `make sfix` still builds it.
 
 ## Release 2.1
 
@@ -196,7 +217,10 @@ commit) are written by `make lp` into `build/lp/views/`, and its
 `chest.lef` is byte for byte release 1.3's compact one. The views of
 releases 2.2 and 1.4 are written by `make lp-sfix` into
 `build/lp_sfix/views/` and by `make sfix` into `build/sfix/views/` and
-`build/compact/sfix/views/`, each with the LEF of the release it fixes. [doc/integration.rst](doc/integration.rst)
+`build/compact/sfix/views/`, each with the LEF of the release it fixes.
+The views of releases 2.3 and 1.5 are written by `make lp-bfix` into
+`build/lp_bfix/views/` and by `make bfix` into `build/bfix/views/` and
+`build/compact/bfix/views/`, again with the LEF of the release they fix. [doc/integration.rst](doc/integration.rst)
 gives what each holds and what the SoC needs to place four instances.
 
 | File | Contents |
@@ -259,6 +283,9 @@ SIGNOFF PASS signs the block off.
 | `make fix-sources`, `make fix-synth`, `make lpfix-sources`, `make lpfix-synth` | The copies of version 2 and of the spin with the start and status fix, in `build/v2fix/` and `build/v2lpfix/`, and their netlists |
 | `make sfix`, `make lp-sfix` | The start and status fix on release 1.3's layout of an outline (into `build/sfix/`, `build/compact/sfix/`) or on release 2.1's (into `build/lp_sfix/`), to GDS and views |
 | `make signoff-fix`, `make signoff-compact-fix`, `make signoff-lp-fix` | Releases 1.4 and 2.2 from a clean checkout: the bases, the fix, the whole sign-off and the own checks |
+| `make busy-sources`, `make busy-synth`, `make lpbusy-sources`, `make lpbusy-synth` | The copies of releases 1.4 and 2.2 with the busy status fix, in `build/v2busy/` and `build/v2lpbusy/`, and their netlists |
+| `make bfix`, `make lp-bfix` | The busy status fix on release 1.4's layout of an outline (into `build/bfix/`, `build/compact/bfix/`) or on release 2.2's (into `build/lp_bfix/`), to GDS and views |
+| `make signoff-busy`, `make signoff-compact-busy`, `make signoff-lp-busy` | Releases 1.5 and 2.3 from a clean checkout: the bases, both fixes, the whole sign-off and the own checks |
 
 `build/` is a working folder and is never committed. The test command is
 `make ci`.
