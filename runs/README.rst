@@ -92,6 +92,10 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 63  wide    Stream inputs buffered, SLVT last cells   GDS       +17.1 ps   0          +11.8 ps   n/a      0     6,254
 64  compact The same as run 61, for sign-off          GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
 65  spin    Releases 2.2 and 1.4, from a clean clone  GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+66  spin    Busy status fix on release 2.2            GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+67  wide    Busy status fix on release 1.4            GDS       +17.0 ps   0          +11.9 ps   n/a      0     6,254
+68  compact Busy status fix on release 1.4            GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
+69  spin    Release 2.3, from a clean clone           GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -151,6 +155,10 @@ Records:
   stream inputs, the whole sign-offs of releases 2.2 and 1.4 and their own
   checks, and the second mutant survivor's proof
 - ``19_release_2_2.rst``: releases 2.2 and 1.4 from a clean clone (run 65)
+- ``20_busy_fix.rst``: the busy status fix (runs 66 to 69): the bench
+  sweep that fails on releases 1.4 and 2.2, the ECO and the reset that the
+  patterns could not tell apart, the whole sign-offs of releases 2.3 and
+  1.5, and release 2.3 from a clean clone
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
@@ -178,6 +186,8 @@ to full tracks, a block for over full and one for macros;
 the sign-offs and own checks of runs 46 and 47, and of runs 50, 62 and 65.
 The ``chest_lp_fix``, ``chest_fix`` and ``chest_compact_fix`` rows of
 ``signoff.csv`` come from the whole sign-offs of runs 62, 63 and 64 with
-``--record``. Since run 62, ``layout_lp.png``, ``layout.png`` and
-``layout_compact.png`` are the final layouts of runs 62, 63 and 64, which
-differ from the bases' pictures only by the fix's cells.
+``--record``, and the ``chest_lp_busy``, ``chest_busy`` and
+``chest_compact_busy`` rows from those of runs 66, 67 and 68. Since run 66,
+``layout_lp.png``, ``layout.png`` and ``layout_compact.png`` are the final
+layouts of runs 66, 67 and 68, which differ from the bases' pictures only by
+the fixes' cells. ``lp/`` also holds the excerpts of run 69.
