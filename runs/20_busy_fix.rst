@@ -1,4 +1,4 @@
-Busy status fix and release 2.3 (runs 66 to 69)
+Busy status fix and release 2.3 (runs 66 to 70)
 ===============================================
 
 The start and status fix of releases 1.4 and 2.2 parks the unit that a
@@ -122,13 +122,19 @@ CI on another clean clone of ``d66934b`` with an empty HOME passed its 24
 steps in 10 min 23 s while the release run shared the machine
 (``ci_time_d66934b.txt``).
 
+Release 1.5 in the wide outline from the same clone (run 70)
+-----------------------------------------------------------
+
+``make signoff-busy`` on the same clone gave SIGNOFF PASS (31 checks, the
+record among them, ``wide/signoff_run70.txt``), and every own check passed
+(``wide/own_checks_run70.txt``). The clone had no changed file after it.
+
 Not run
 -------
 
-- ``make signoff-busy`` and ``make signoff-compact-busy`` from a clean
-  clone, and ``--release`` on release 1.5's configurations, for want of
-  time. Release 1.5 rests on runs 67 and 68, whose layouts the clone of run
-  69 rebuilt byte for byte.
+- ``make signoff-compact-busy`` from a clean clone, and ``--release`` on
+  release 1.5's configurations, for want of time. The compact fix rests on
+  run 68, whose layout the clone of run 69 rebuilt byte for byte.
 - Power at SS and FF, and further DRC draws (``--seed``).
 - The sweep with back-pressure on the outputs or at another clock period,
   and a check of when the busy bit falls after the new unit ends.

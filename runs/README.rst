@@ -96,6 +96,7 @@ Run Outline What changed                              Stage     Setup WNS  Setup
 67  wide    Busy status fix on release 1.4            GDS       +17.0 ps   0          +11.9 ps   n/a      0     6,254
 68  compact Busy status fix on release 1.4            GDS       +17.5 ps   0          +11.0 ps   n/a      0     6,254
 69  spin    Release 2.3, from a clean clone           GDS       +13.6 ps   0          +11.5 ps   n/a      0     6,073
+70  wide    Release 1.5, from the same clone          GDS       +17.0 ps   0          +11.9 ps   n/a      0     6,254
 === ======= ========================================= ========= ========== ========== ========== ======== ===== ==========
 
 Records:
@@ -155,10 +156,10 @@ Records:
   stream inputs, the whole sign-offs of releases 2.2 and 1.4 and their own
   checks, and the second mutant survivor's proof
 - ``19_release_2_2.rst``: releases 2.2 and 1.4 from a clean clone (run 65)
-- ``20_busy_fix.rst``: the busy status fix (runs 66 to 69): the bench
+- ``20_busy_fix.rst``: the busy status fix (runs 66 to 70): the bench
   sweep that fails on releases 1.4 and 2.2, the ECO and the reset that the
   patterns could not tell apart, the whole sign-offs of releases 2.3 and
-  1.5, and release 2.3 from a clean clone
+  1.5, release 2.3 and the wide release 1.5 from a clean clone
 
 ``signoff.csv`` holds the main figures of the whole sign-off of run 26 in
 both outlines: the ``chest`` rows from ``signoff run signoff/chest.toml
@@ -190,4 +191,4 @@ The ``chest_lp_fix``, ``chest_fix`` and ``chest_compact_fix`` rows of
 ``chest_compact_busy`` rows from those of runs 66, 67 and 68. Since run 66,
 ``layout_lp.png``, ``layout.png`` and ``layout_compact.png`` are the final
 layouts of runs 66, 67 and 68, which differ from the bases' pictures only by
-the fixes' cells. ``lp/`` also holds the excerpts of run 69.
+the fixes' cells. ``lp/`` also holds the excerpts of run 69, and ``wide/`` those of run 70.

@@ -110,9 +110,11 @@ signed off the wide fix at setup +16.9 ps at SS, hold +12.2 ps at FF and
 and 1.08%: SIGNOFF PASS with 30 checks each on the working build, every own
 check passing, and each LEF byte for byte release 1.4's. The clean clone of
 run 69 built both layouts byte for byte as runs 67 and 68 signed them off,
-but `make signoff-busy`, `make signoff-compact-busy` and `--release` on
-release 1.5's configurations were not run from it for want of time, so
-release 1.5 rests on runs 67 and 68.
+and `make signoff-busy` on it (run 70) gave **SIGNOFF PASS** (31 checks,
+the record among them) with every own check passing, so the wide fix is
+signed off from a clean clone. `make signoff-compact-busy` and `--release`
+on release 1.5's configurations were not run from it for want of time, so
+the compact fix rests on run 68.
 
 ## Release 1.4
 
